@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time later from the same inputs. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix that the specification now carries (or the reason for none), and the bench run, script or flow run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With every channel off during reset, each channel's clock gate held its clock low, so a power-up value in a gain register reached the DAC, and a channel turned off could not read its next entry or advance its Doppler phase.
+     - high
+     - Channel control and both phase accumulators run on the ungated clock. The gate covers only sine and cosine, mixer and gain, and opens on the on bit or the core reset.
+     - ``test=chirp_changes`` (off at one chirp, on at the next, off and on mid-frame, core reset while off); gate-level runs from random and all-ones starts; four-state reset script with both DAC buses checked
+   * - R2
+     - A channel turned off mid-echo left its last gain product in the gated registers, and the sum added it to every later DAC word.
+     - high
+     - Each sum input is masked by the channel's ungated on and not-muted bit, delayed to the sum stage.
+     - ``test=chirp_changes``: the DAC equals the other channels' sum from the first affected slot
+   * - R3
+     - A reset of one domain alone cleared only that side's FIFO pointers, so request words were replayed and stale responses sent.
+     - high
+     - Each reset port is synchronized into both domains, and either reset clears both sides of both FIFOs with their pointer synchronizers.
+     - ``test=core_reset``, ``test=cfg_reset`` with both FIFOs partly full
+   * - R4
+     - ``cfg_in_ready`` fell two ``cfg_clk`` cycles after a core reset had taken hold, so words were accepted and then flushed.
+     - medium
+     - The ``cfg_clk`` copies of both resets hold ``cfg_in_ready`` and ``cfg_out_valid`` low, at the latest from the third ``cfg_clk`` edge after either reset port falls, and every word accepted before then is counted by the framing.
+     - ``test=core_reset``, ``test=cfg_reset``: handshakes counted after the reset takes hold must be zero
+   * - R5
+     - A core reset after word 2 of a table load made the parser take word 3 as a header, and the stream stayed misframed.
+     - medium
+     - Framing runs on ``cfg_clk`` and drops the rest of an interrupted packet at the port. A read-back in flight is lost and the host times out.
+     - ``test=core_reset``: only the register write that follows takes effect
+   * - R6
+     - After a core reset, a channel turned on at delay 300 released its mute on the first stale word carrying a chirp flag.
+     - medium
+     - A counter loaded with the delay at the commit releases the mute, and the word read then must carry the chirp flag, else ``STATUS.FLAG_ERROR`` is set.
+     - ``test=core_reset``: first chirp 40 samples after the reset, channel 1 on at delay 300, silent until its own echo returns
+   * - R7
+     - Coarse delay 511 reads the word being written. The kit's model returns the old word, so benches pass while silicon has no defined result.
+     - medium
+     - The commit clamps the delay to 510, and the delay-line wrapper asserts that both ports never address one word in one cycle.
+     - ``test=chirp_changes`` with an entry of 511 and the assertion live
+   * - R8
+     - BIST started during traffic mixed march words into the sum, and commits took march words as entries.
+     - medium
+     - While BIST runs, commits are suppressed, gates closed and outputs zero. At its end every on bit and ``RUN`` are clear.
+     - ``test=bist``: BIST started mid-chirp, every channel zero until its first commit after the reload
+   * - R9
+     - A parallel march of all ten SRAMs with the channels clocked drew more than 1.25 times the virus power.
+     - medium
+     - Channel gates are closed during BIST, and the tables are marched after the delay lines.
+     - gate-level power of the BIST run beside the virus on the final netlist
+   * - R10
+     - Latency was counted edge to edge, one cycle too kind.
+     - medium
+     - Latency is counted port to port and equals the number of register stages, 16, with one spare against the limit of 17.
+     - ``test=latency`` with an impulse at coarse delay 0
+   * - R11
+     - The cell estimate ignored that the kit has no adder cells, so area and outline were too small.
+     - high
+     - Estimates re-derived from word widths. The outline is set from measured area.
+     - per-module cell counts at the first synthesis, in the run table
+   * - R12
+     - The mixer cluster filled its SRAM gap to over 75% while the columns stayed nearly empty.
+     - medium
+     - Columns of about 120 um and gaps of about 600 um.
+     - floorplan check: cell density in each gap; global-route overflow
+   * - R13
+     - Five lanes filled the core and left no room for the configuration and BIST cells.
+     - low
+     - A south strip of about 40 um.
+     - floorplan check: the strip lies south of lane 0 and clear of its halo
+   * - R14
+     - Six channels would leave 5 um of rows under each delay line.
+     - medium
+     - A 6-channel build gets its own floorplan and review. The measured size points to 5 channels.
+     - floorplan check: rows under each delay line
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset synchronizer that asserts asynchronously lowers ``cfg_in_ready`` in mid-cycle. The host still sees it high and moves on, while the framing does not count the word, so the stream is misframed. On ``clk`` the same assertion can clear some bits of a table write but not its enable.
+     - high
+     - Each reset synchronizer is followed by two ordinary flip-flops, so a reset asserts and releases synchronously in every domain, and ready falls at an edge that the framing counts.
+     - ``test=core_reset``, ``test=cfg_reset`` with reset ports falling a few ns before a ``cfg_clk`` edge
+   * - S2
+     - A configuration reset alone left the core-side parser in mid-packet, so the next packet's header was stored as half an entry.
+     - high
+     - The configuration reset, synchronized to ``clk``, also clears the parser, partly assembled entries and the read-back sequencer. Registers, tables and channels keep their state.
+     - ``test=cfg_reset``: a load interrupted after its first data word is discarded whole
+   * - S3
+     - After power-up or BIST, the first chirp start commits undefined or march data and can turn a channel on.
+     - medium
+     - ``CTRL.RUN`` is cleared by a core reset and at BIST start, and without it no commit turns a channel on.
+     - ``test=bist`` and ``test=chirp_changes``: chirps before ``RUN`` leave every channel off
+   * - S4
+     - Five single-channel table loads take longer than a chirp, so channels take their new entries a frame apart.
+     - medium
+     - A table load names any set of channels and writes all of them in one cycle. The entry read wins over that write, for all channels alike.
+     - ``test=tables``: a load naming all channels near a chirp start, all channels agree
+   * - S5
+     - Input correction registers written in mid-chirp change the samples at once, one coefficient after another.
+     - medium
+     - The coefficients are staged and applied together, on ``CTRL.CORR_APPLY``, from the next chirp-start sample on.
+     - ``test=correction``: every sample uses exactly the old or the new set, switching at the chirp start

@@ -1,0 +1,342 @@
+Chemnitz-DRFM interface
+=======================
+
+This page gives what is seen at the block's ports and registers: the port list, the packet format, the register map, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in the specification (Chemnitz-DRFM specification).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - timing
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - 8.333 ns
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - core reset, active low
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 12
+     - west
+     - ``clk``, 3.3 ns input delay
+     - baseband sample, two's complement
+   * - ``adc_valid``
+     - in
+     - 1
+     - west
+     - ``clk``, 3.3 ns
+     - sample valid
+   * - ``adc_chirp``
+     - in
+     - 1
+     - west
+     - ``clk``, 3.3 ns
+     - first sample of a chirp (read only with ``adc_valid``)
+   * - ``dac_i``, ``dac_q``
+     - out
+     - 16
+     - east
+     - ``clk``, 3.75 ns output delay
+     - saturated sum of the echoes
+   * - ``dac_valid``
+     - out
+     - 1
+     - east
+     - ``clk``, 3.75 ns
+     - ``adc_valid`` 16 cycles earlier
+   * - ``cfg_clk``
+     - in
+     - 1
+     - south
+     - 16.667 ns
+     - configuration clock, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous
+     - configuration reset, active low
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - south
+     - ``cfg_clk``, 8.3 ns in
+     - request word
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - south
+     - ``cfg_clk``, 8.3 ns in
+     - request word valid
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - south
+     - ``cfg_clk``, 9.2 ns out
+     - request word taken at this edge if valid
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - south
+     - ``cfg_clk``, 9.2 ns out
+     - response word
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - south
+     - ``cfg_clk``, 9.2 ns out
+     - response word valid
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - south
+     - ``cfg_clk``, 8.3 ns in
+     - host takes the response word
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - ``shift`` mode
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - static
+     - scan test mode, low in operation
+   * - ``scan_in``
+     - in
+     - 9
+     - south
+     - ``shift``, 40% of 40 ns
+     - chain inputs (0 to 7 on ``clk``, 8 on ``cfg_clk``)
+   * - ``scan_out``
+     - out
+     - 9
+     - south
+     - ``shift``, 40% of 40 ns
+     - chain outputs
+
+Both streams follow the usual valid/ready rule: a word moves at a rising edge of ``cfg_clk`` at which valid and ready are both high. The sender must hold a word and its valid until it moves. ``cfg_in_ready`` may depend on nothing but internal state.
+
+Packets
+-------
+
+Every packet starts with a header word, followed by the number of payload words that its length field gives.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode
+   * - 27:24
+     - length (payload words, 0 to 15)
+   * - 23:16
+     - field A
+   * - 15:0
+     - field B
+
+.. list-table:: Requests
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - length
+     - fields
+     - payload
+     - response
+   * - 1
+     - register write
+     - 1
+     - B[7:0] register address
+     - the value
+     - none
+   * - 2
+     - register read
+     - 0
+     - B[7:0] register address
+     - none
+     - header (opcode 2, length 1, fields as sent), then the value
+   * - 3
+     - table load
+     - 2 per channel in the mask
+     - A[7:0] channel mask (bit n for channel n), B[7:0] entry index
+     - for each channel in the mask, lowest first: word 0 (entry bits 31:0), then word 1 (bits 63:32)
+     - none
+   * - 4
+     - table read
+     - 0
+     - A[2:0] channel, B[7:0] entry index
+     - none
+     - header (opcode 4, length 2, fields as sent), then word 0 and word 1
+
+A packet whose opcode is unknown, whose length does not match its opcode, whose mask is empty or names a channel that is not built, or whose table read names such a channel, is consumed by its length field and dropped, and ``STATUS.PACKET_ERROR`` is set. It gets no response. Unused header bits are ignored.
+
+For example, a register write of 1 to ``CTRL`` is ``0x1100_0001, 0x0000_0001``. A table load of entry 40 for channels 0 and 2 is ``0x3405_0028`` followed by four words.
+
+Registers
+---------
+
+Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignored on write. Writes to an unmapped address are ignored, and reads of one return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``ID``
+     - 31:0
+     - read
+     - 0x4452_01NN
+     - identification; NN is ``CHANNELS``
+   * - 0x01
+     - ``CTRL``
+     - 0 ``RUN``
+     - read/write
+     - 0
+     - commits may turn channels on
+   * -
+     -
+     - 1 ``FRAME_RESTART``
+     - write 1
+     - 0
+     - the next commit uses entry 0; reads 1 while pending
+   * -
+     -
+     - 2 ``CORR_APPLY``
+     - write 1
+     - 0
+     - apply the staged input correction at the next chirp start; reads 1 while pending
+   * - 0x02
+     - ``STATUS``
+     - 7:0 ``FLAG_ERROR``
+     - read, write 1 to clear
+     - 0
+     - per channel: a mute ended on a word without its chirp flag
+   * -
+     -
+     - 8 ``PACKET_ERROR``
+     - read, write 1 to clear
+     - 0
+     - a malformed packet was dropped
+   * - 0x03
+     - ``FRAME_LAST``
+     - 7:0
+     - read/write
+     - 255
+     - last entry index of the frame
+   * - 0x04
+     - ``ENTRY_INDEX``
+     - 7:0
+     - read
+     - 0
+     - entry that the next commit uses
+   * - 0x05
+     - ``CHANNEL_STATE``
+     - 7:0 on, 15:8 muted
+     - read
+     - 0
+     - per channel, as committed
+   * - 0x08
+     - ``DC_I``
+     - 11:0
+     - read/write
+     - 0
+     - staged I offset, signed
+   * - 0x09
+     - ``DC_Q``
+     - 11:0
+     - read/write
+     - 0
+     - staged Q offset, signed
+   * - 0x0A
+     - ``GAIN_I``
+     - 15:0
+     - read/write
+     - 0x4000
+     - staged I gain, signed, 16384 = 1.0
+   * - 0x0B
+     - ``GAIN_Q``
+     - 15:0
+     - read/write
+     - 0x4000
+     - staged Q gain, signed, 16384 = 1.0
+   * - 0x0C
+     - ``PHASE``
+     - 15:0
+     - read/write
+     - 0
+     - staged phase correction, signed, 16384 = 1.0
+   * - 0x10
+     - ``BIST_CTRL``
+     - 0 ``START``
+     - write 1
+     - 0
+     - start BIST; ignored while it runs
+   * - 0x11
+     - ``BIST_STATUS``
+     - 0 ``BUSY``, 1 ``DONE``, 2 ``FAIL``, 15:8 delay-line fail per channel, 23:16 table fail per channel
+     - read
+     - 0
+     - ``DONE`` and the fail bits stay until the next start
+
+Register reads return the value after every earlier packet has been carried out.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - table write (from a table load) and the entry read for a chirp start, on one single-port table in one cycle
+     - the entry read goes first and the write follows in the next free cycle. The chirp gets the old entry if the write's packet ended close to the chirp start (within about ten cycles of ``clk``), else the new one: the order is free, but every channel named in the packet sees the same, because the packet writes all of them in one cycle
+   * - table loads for one chirp's entries sent as several packets
+     - each packet is atomic, but a chirp may fall between two packets and see some channels new and others old. Send all channels of a scene in one packet
+   * - register write to ``CTRL`` (``RUN``, ``FRAME_RESTART``) in the cycle of a commit
+     - the commit uses the value before the write; the write counts from the next commit. Seen from the host the order is free, and the effect is never partial
+   * - write of a staging coefficient or ``CORR_APPLY`` close to a chirp start
+     - the set applied is the whole staged set as it stood when the chirp start was seen, never a part of one write's effect on a sample; if the apply arrives after the chirp start it waits for the next one
+   * - table read during a table load
+     - packets are carried out in order, so a read sent after a load returns the loaded entry; one sent before returns the old entry
+   * - table read or load and the entry read
+     - as for the write: the entry read goes first, the host access waits one cycle
+   * - BIST start while traffic runs
+     - channel outputs fall to zero, commits stop, ``RUN`` clears; after ``DONE`` every entry reads as off, and channels return only after a table reload, ``FRAME_RESTART`` as needed and ``RUN``
+   * - BIST start while BIST runs
+     - ignored
+   * - table read or load while BIST runs
+     - waits until BIST ends, then is carried out; later packets wait behind it
+   * - register read or write while BIST runs
+     - carried out at once, unless a table access waits ahead of it
+   * - packets during a reset of either domain
+     - ``cfg_in_ready`` is low; no word is taken after the reset takes hold
+   * - packet in progress at a core reset alone
+     - aborted; the framing drops its remaining words at the port, and the first word after them is taken as a header. Earlier packets still queued are lost whole. A read-back response not yet fully sent is lost
+   * - packet in progress at a configuration reset alone
+     - aborted on both sides; a partly assembled table entry is discarded; the next word accepted is a header. Registers, tables and channels are unchanged
+   * - first word after a reset ends
+     - taken as a header, or as the next word of an interrupted packet that the framing is dropping
+   * - ``cfg_out_ready`` low (response back-pressure)
+     - responses wait in order; when the response FIFO is full the parser stops, the request FIFO fills and ``cfg_in_ready`` falls. No word is lost or reordered

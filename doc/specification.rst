@@ -1,0 +1,370 @@
+Chemnitz-DRFM specification
+===========================
+
+Chemnitz-DRFM is the echo path of a 77 GHz radar target simulator. It takes the radar's own chirp as complex baseband samples from the ADC interface, one per core cycle at 120 MS/s, and makes one echo per target channel: the samples are delayed by a whole number of samples in an SRAM delay line, turned by an oscillator that adds a range offset and a Doppler shift, and scaled. The saturated sum of the echoes goes to the DAC interface, one sample per cycle. Five target channels are built (``CHANNELS`` = 5; 5 or 6 are accepted). Each channel walks its own scenario table, one entry per chirp of a frame of up to 256 chirps, and every channel takes its new entry at the same chirp start, in the same cycle.
+
+The block is configured over a 32-bit valid/ready packet stream on its own clock. Packets write registers, load and read the scenario tables, and start the memory BIST. The ports, registers and packets are tabulated in the interface description (Chemnitz-DRFM interface, all sections), which also states the outcome of every collision. This document gives the behaviour that the reference model (``tb/drfm_model.sv``) computes bit for bit, and the sizes and margins behind the floorplan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - what runs on it
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - sample path, channels, SRAMs, BIST, packet parser, registers
+   * - ``cfg_clk``
+     - 16.667 ns (60 MHz), asynchronous to ``clk``
+     - configuration stream ports, packet framing, the ``cfg_clk`` side of both crossing FIFOs
+
+Each domain has its own active-low reset port (``rst_n`` for the core, ``cfg_rst_n`` for configuration). Each reset port has a synchronizer in both domains: two flip-flops that assert asynchronously and release synchronously, followed by two ordinary flip-flops. Only the output of the last flip-flop is used, so a reset asserts and releases synchronously in every domain and all logic of a domain sees it at the same edge. A reset takes hold at the second rising edge of a domain's clock after the port falls, and is released at the fourth rising edge after the port rises. A pulse of any width that reaches the synchronizer is stretched to at least two cycles. In scan test (``scan_mode`` high) the synchronizer outputs are replaced by the reset ports themselves, so that the tester controls reset.
+
+Every other flip-flop has a synchronous reset, or none where it is pure datapath whose value is masked by control that does reset.
+
+Two timing modes are signed off. ``func`` is normal operation, and memory BIST runs at speed in it. ``shift`` is scan shift, with both clocks at 40 ns (25 MHz), ``scan_en`` and ``scan_mode`` high.
+
+Sample path
+-----------
+
+Samples are numbered by the cycle ``t`` in which they stand at the ``adc_*`` ports. A sample with ``adc_valid`` high and ``adc_chirp`` high is a chirp start. ``adc_chirp`` is ignored while ``adc_valid`` is low. The path from port to port has 16 register stages at the smallest coarse delay, so the result of sample ``t`` stands at ``dac_*`` in cycle ``t + 16 + d``, where ``d`` is the channel's effective coarse delay. The requirements allow 17. No stage is spare for timing beyond that one, and the oscillator sits beside the path, not in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - function
+   * - 1
+     - input stage
+     - port registers at the west edge; I and Q of an invalid sample are cleared
+   * - 2
+     - input stage
+     - DC offset subtracted (13 bits)
+   * - 3
+     - input stage
+     - three correction products
+   * - 4
+     - input stage
+     - sum, round and saturate to 14 bits; an invalid sample is written as zero
+   * - 5
+     - channel
+     - write-data register beside each delay line (stage 4 copied once per channel)
+   * - 6
+     - delay line
+     - SRAM write through port A
+   * - 7
+     - delay line
+     - SRAM read through port B of the word written ``d`` cycles before stage 6's
+   * - 8
+     - channel
+     - read-capture register at the SRAM pins
+   * - 9 to 11
+     - channel
+     - complex mixer: products, sums, round
+   * - 12, 13
+     - channel
+     - gain product, round and saturate
+   * - 14, 15
+     - output sum
+     - masked saturating sum of all channels
+   * - 16
+     - output sum
+     - DAC registers at the east edge
+
+``dac_valid`` in cycle ``t + 16`` is ``adc_valid`` of sample ``t``. It does not depend on any channel's delay. The DAC words are computed in every cycle, valid or not.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``, an arithmetic shift that rounds half up. ``sat(v, n)`` clamps ``v`` to the range of an ``n``-bit signed number.
+
+Input correction
+~~~~~~~~~~~~~~~~
+
+.. code-block:: none
+
+   a_i = adc_valid ? adc_i : 0                    (12 bits)
+   x_i = a_i - dc_i,   x_q = a_q - dc_q           (13 bits, exact)
+   i14 = sat(rnd(gain_i * x_i, 12), 14)
+   q14 = sat(rnd(gain_q * x_q + phase * x_i, 12), 14)
+   written word = valid ? {i14, q14} : {0, 0}
+
+``dc_i`` and ``dc_q`` are 12-bit signed. ``gain_i``, ``gain_q`` and ``phase`` are 16-bit signed with 14 fraction bits, so 16384 is 1.0. At the reset values (offsets 0, gains 16384, phase 0) the stage multiplies by four, which widens a 12-bit sample to 14 bits. For example ``adc_i`` = -2048 gives ``i14`` = -8192.
+
+The host writes the five coefficients into staging registers, which it can read back, and then writes ``CTRL.CORR_APPLY``. The whole set is applied at the next chirp start: that chirp-start sample and every later one are corrected with the new set, every earlier one with the old set. No sample is ever corrected with a mixture. A write to a staging register while an apply is pending is included if it reaches the register before the chirp start is seen (the order is free). ``CTRL.CORR_APPLY`` reads 1 while the apply is pending.
+
+Delay line
+~~~~~~~~~~
+
+The delay line is a two-port 512 x 32 SRAM. Port A writes one word every cycle at a write address that steps by one and wraps at 512. Port B reads the word written ``d + 1`` cycles earlier, at the write address minus one minus ``d``. The word holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - I (``i14``)
+   * - 27:14
+     - Q (``q14``)
+   * - 28
+     - valid
+   * - 29
+     - chirp start
+   * - 31:30
+     - zero
+
+The effective coarse delay ``d`` is the entry's coarse delay in delay mode, clamped to 510, and 0 in offset mode. A delay of 511 would read the word that port A writes in the same cycle, and the SRAM has no collision handling, so the clamp is part of the function, and the wrapper carries an assertion that both ports never address one word in one cycle.
+
+Oscillator
+~~~~~~~~~~
+
+Each channel has two 20-bit phase accumulators, in units of 2^-20 of a turn. The range-offset phase ``O`` restarts at every commit and steps by the entry's offset increment. The Doppler phase ``D`` runs free and steps by the entry's Doppler increment, also while the channel is off. Both are on the ungated clock. In terms of the slot ``t`` (see below), for a channel whose commit in force came from the chirp start ``t_c``:
+
+.. code-block:: none
+
+   O(t) = (t - t_c) * offset_increment                     mod 2^20
+   D(t) = D(t - 1) + doppler_increment in force at t - 1   mod 2^20,  D = 0 at reset
+   phase(t) = O(t) + D(t)                                  mod 2^20
+   k = phase(t)[19:10]
+
+Before the first commit after a reset both increments are zero, so ``D`` stays at zero until then.
+
+The sine and cosine come from a 1024-point table at half-step offsets, so that the quarter-wave fold is exact:
+
+.. code-block:: none
+
+   S(k) = round(16383 * sin(2 * pi * (k + 0.5) / 1024))    k = 0 .. 1023
+   sin = S(k),  cos = S((k + 256) mod 1024)                 (15 bits, at most 16383)
+
+Only the first quadrant is stored, as a 256-entry table ``T(i) = S(i)`` generated by ``scripts/sine_table.py``. For ``k = {q, i}`` with a 2-bit quadrant ``q``, ``S`` is ``T(i)``, ``T(255 - i)``, ``-T(i)`` and ``-T(255 - i)`` for ``q`` = 0 to 3.
+
+Mixer and gain
+~~~~~~~~~~~~~~
+
+.. code-block:: none
+
+   m_i = rnd(x_i * cos - x_q * sin, 13)          (16 bits; no saturation is needed)
+   m_q = rnd(x_i * sin + x_q * cos, 13)
+   g_i = sat(rnd(m_i * gain, 11), 16)            gain: 12 bits unsigned, 2048 = 1.0
+   g_q = sat(rnd(m_q * gain, 11), 16)
+
+``x_i`` and ``x_q`` here are the 14-bit I and Q read from the delay line. The products are exact, so the RTL may use any exact form of the complex multiply, the three-product form among them. With ``|x| <= 8192`` and ``|cos|, |sin| <= 16383`` each sum stays below 2^28, so ``m`` fits in 16 bits.
+
+Output sum
+~~~~~~~~~~
+
+.. code-block:: none
+
+   contribution(ch, t) = (on(ch, t) and not muted(ch, t)) ? g(ch, t) : 0
+   dac(t + 16) = sat(sum of contribution(ch, t) over all channels, 16)
+
+A channel that is off, muted or under BIST adds exactly zero, whatever its gated datapath registers hold.
+
+Channels and scenario tables
+----------------------------
+
+Slots and commits
+~~~~~~~~~~~~~~~~~
+
+Each channel's output is described per slot ``t``: the slot's result stands at ``dac_*`` in cycle ``t + 16``, and it echoes sample ``t - d``. At every chirp start ``t_c`` each channel commits the scenario entry for that chirp, and the entry governs slots ``t_c`` onwards, until the next commit. So with delay ``d`` the echo of the chirp-start sample itself appears in slot ``t_c + d`` (cycle ``t_c + 16 + d``), and the last ``d`` samples of the previous chirp are echoed with the new entry. Every channel commits in the same cycle.
+
+A commit loads the coarse delay, mode, gain, offset and Doppler increments, and the on bit, and restarts the offset phase. The on bit committed is the entry's on bit and ``CTRL.RUN``: with ``RUN`` clear, every commit turns its channel off. ``RUN`` is cleared by a core reset and when BIST starts, so channels come back only after the host has reloaded the tables and set ``RUN`` again.
+
+Scenario entry
+~~~~~~~~~~~~~~
+
+Each channel's table is a single-port 256 x 64 SRAM. Word 0 of an entry is bits 31:0, word 1 is bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 8:0
+     - coarse delay
+     - in samples, 0 to 511; 511 is used as 510
+   * - 9
+     - on
+     - channel on for this chirp
+   * - 10
+     - mode
+     - 0: delay mode; 1: offset mode, coarse delay taken as 0
+   * - 11
+     - reserved
+     - ignored
+   * - 23:12
+     - gain
+     - unsigned, 2048 = 1.0
+   * - 43:24
+     - offset increment
+     - signed, 2^-20 turn per sample
+   * - 63:44
+     - Doppler increment
+     - signed, 2^-20 turn per sample
+
+Frame walk
+~~~~~~~~~~
+
+All channels share one entry index, which starts at 0 after a core reset. The commit at a chirp start uses the entry at the index, and the index then steps by one, wrapping to 0 after ``FRAME_LAST`` (255 after reset). Writing ``CTRL.FRAME_RESTART`` makes the next commit use entry 0. The entry is read from each table in a fixed cycle between the chirp start's arrival at the west edge and the commit, so chirp starts may follow each other in any cycles, even back to back.
+
+Mute
+~~~~
+
+When a commit turns a channel on, or changes its effective coarse delay or its mode, the channel is muted for slots ``t_c`` to ``t_c + d - 1``, and adds zero to the sum. These slots would echo samples written before the chirp start with the new delay, or samples from before a reset or a BIST run. In slot ``t_c + d`` the delay line returns the chirp-start sample, and its stored chirp flag must be set. If it is not, the channel's sticky ``STATUS.FLAG_ERROR`` bit is set. A commit that changes none of the three leaves a mute in progress to run out. With ``d`` = 0 there is no muted slot.
+
+BIST
+----
+
+Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes and its output is zero. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step.
+
+The test is March C- with solid backgrounds (all-zero and all-one words): write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. It runs on all five delay lines in parallel first, writing through port A and reading through port B, and then on all five tables. The delay lines are marched first so that BIST draws less power than the power virus (the tables' reads are the larger share). Each SRAM has a collar that compares its read data in its own read-capture register and keeps a sticky fail bit. A run takes about 7,700 cycles (64 us). At the end ``BIST_STATUS.DONE`` is set with a fail bit per memory, and every memory holds zeros, so every table entry reads as channel off.
+
+Table and delay-line accesses from the host wait while BIST runs, and are carried out after it ends.
+
+Configuration
+-------------
+
+Packets and registers are given in the interface description. Request words cross from ``cfg_clk`` to ``clk`` in an asynchronous FIFO of 8 words with Gray-coded pointers and two-stage synchronizers, and response words cross back in a second one. Packet framing (the word count from each header's length field) runs on ``cfg_clk`` at the port. The packet parser, register file and table accesses run on ``clk``. A packet is carried out when its last word reaches the parser, and packets are carried out strictly in order.
+
+A table load writes the entries of every channel named in its mask in one cycle, at one index. The host therefore moves a whole scene at once by naming all channels in one packet, and no chirp can then see a mixture of old and new entries across channels. Host table accesses take a table cycle in which no entry is read, because the entry read wins. The table write then falls either before or after a nearby chirp's entry read, for all channels alike.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - core (``rst_n``)
+     - every ``clk`` register (registers to their reset values, channels off, entry index 0, ``RUN`` clear, BIST idle), both FIFOs on both sides, the parser and any packet in progress
+     - SRAM contents; the framing on ``cfg_clk`` keeps counting, so the rest of an interrupted packet is dropped at the port
+   * - configuration (``cfg_rst_n``)
+     - the framing, both FIFOs on both sides, the parser on ``clk``, any partly assembled table entry and any read-back in progress
+     - registers, tables, channels, BIST and the sample path, which runs on undisturbed
+
+While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. They fall at the latest at the third ``cfg_clk`` rising edge after either reset port falls, and stay low until both domains are out of reset. Every word accepted before then (``cfg_in_valid`` and ``cfg_in_ready`` high at a rising edge) is counted by the framing. After a core reset alone, the framing drops the remaining words of a packet that was interrupted, so the next word taken as a header is a header. Packets accepted before the reset took hold are carried out whole or not at all, and a read-back in flight is lost, so the host times out and repeats it. After a configuration reset the next word accepted is a header.
+
+Scan and clock gates
+--------------------
+
+Full scan with synchronous reset: every flip-flop becomes a ``sg13g2_sdfrbpq_1`` scan flip-flop, in nine chains that each stay within one clock domain (chains 0 to 7 on ``clk``, chain 8 on ``cfg_clk``), stitched by location and never ending on a synchronizer's first stage. The scan ports are declared in the RTL with ``scan_out`` tied low, and the flow stitches them.
+
+Each channel's datapath (sine and cosine, mixer, gain) sits behind one ``sg13g2_slgcp_1`` clock gate, enabled by the channel's on bit or the core reset, with ``scan_en`` on its test enable. The gate opens before the first slot of a channel turned on reaches the mixer. The channel's control (chirp-tree leaf, entry read, commit, on and mute, both phase accumulators), the SRAMs and the BIST collars stay on the ungated clock.
+
+Floorplan and margins
+---------------------
+
+The SRAM read binds the core clock. The two-port macro's clock-to-output at the slow corner is 6.62 ns. With 5% derate (6.95 ns), 0.25 ns setup uncertainty and about 0.1 ns of capture setup, the read-capture register beside the pins leaves about 1.0 ns of the 8.333 ns period, so read data goes straight into that register. The macros' input hold at the slow corner reaches 1.04 ns, so the SRAM clock pins are clocked about 0.5 ns ahead of the register leaves, which pays most of that hold and adds read margin.
+
+The outline is a rectangle 1.6 wide to 1 tall at 54% utilization, where utilization is standard-cell area (without fill and decap) plus macro area over the core area. The ten SRAMs take 1,219,000 um2 (5 x 685.49 x 219.77 plus 5 x 784.48 x 118.78). The core is derived from the measured cell area at RTL freeze. The first plan, with about 1,000,000 um2 of cells after scan, tree and repair, gives about 4.1 mm2, 2,560 um wide and 1,600 um tall.
+
+Five channel lanes are stacked south to north above a south strip of about 40 um for the configuration front end and the BIST sequencer. In each lane the delay line sits at the west and the table at the east, both at the lane's top with their pins facing south into the lane's logic band. The mixer and gain cluster fills the gap of about 600 um between the two SRAMs. The west column (input stage, chirp tree root) and the east column (output sum, DAC registers) are about 120 um wide. Macros keep a halo of at least 40 um on the pin edge. Over the SRAMs only Metal5 is free for signals, so every north-south route runs in the columns or the gaps.
+
+Supply enters only at five taps per rail, where the chip's TopMetal2 straps cross the block north to south. The block's supply pins are five TopMetal1 stripes per rail, centred at x = (2k+1)W/10. The static drop limit of 2% (24 mV) at 1.25 times the power-virus power is 1.6% (19.2 mV) at virus power, because the drop is linear in current. With a first estimate of 80 to 110 mW, each tap stripe carries about 20 mA.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - input stage
+     - ``drfm_input_stage``
+     - ``clk``
+     - stages 1 to 4, staged and active correction sets
+   * - chirp tree
+     - ``drfm_chirp_tree``
+     - ``clk``
+     - registered fan-out of the chirp start from the west edge to every channel, kept from merging
+   * - channel
+     - ``drfm_channel``
+     - ``clk``, gated datapath
+     - write-data register, delay line, table, entry read and commit, mute, oscillator, mixer, gain
+   * - output sum
+     - ``drfm_output_sum``
+     - ``clk``
+     - stages 14 to 16
+   * - BIST
+     - ``drfm_bist``
+     - ``clk``
+     - March C- sequencer; the collars are in the SRAM wrappers
+   * - configuration front end
+     - ``drfm_config``
+     - both
+     - reset synchronizers, framing, both FIFOs, packet parser, register file, table access requests
+
+The configuration front end meets the rest of the core at these signals, all on ``clk`` unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from ``drfm_config``)
+     - width
+     - meaning
+   * - ``core_reset``
+     - out
+     - 1
+     - synchronous core reset, active high, from the reset synchronizers
+   * - ``run``, ``frame_last``
+     - out
+     - 1, 8
+     - register values
+   * - ``frame_restart``, ``corr_apply``, ``bist_start``
+     - out
+     - 1 each
+     - one-cycle pulses on the register write
+   * - ``dc_i``, ``dc_q``, ``gain_i``, ``gain_q``, ``phase``
+     - out
+     - 12, 12, 16, 16, 16
+     - staged input correction
+   * - ``frame_restart_pending``, ``corr_apply_pending``
+     - in
+     - 1 each
+     - for reads of ``CTRL``
+   * - ``flag_error``
+     - in
+     - ``CHANNELS``
+     - one-cycle pulses that set ``STATUS.FLAG_ERROR``
+   * - ``channel_on``, ``channel_muted``, ``entry_index``
+     - in
+     - ``CHANNELS``, ``CHANNELS``, 8
+     - for reads of ``CHANNEL_STATE`` and ``ENTRY_INDEX``
+   * - ``bist_busy``, ``bist_done``, ``bist_fail_delay``, ``bist_fail_table``
+     - in
+     - 1, 1, ``CHANNELS``, ``CHANNELS``
+     - for reads of ``BIST_STATUS``
+   * - ``table_request``, ``table_write``
+     - out
+     - 1, 1
+     - a host table access is waiting; write or read
+   * - ``table_mask``, ``table_index``
+     - out
+     - ``CHANNELS``, 8
+     - channels written (one-hot for a read) and entry index
+   * - ``table_write_data``
+     - out
+     - 64 x ``CHANNELS``
+     - staged entries, channel n in bits 64n+63:64n
+   * - ``table_grant``
+     - in
+     - 1
+     - the access takes place at this edge; the request drops in the next cycle
+   * - ``table_read_data``, ``table_read_valid``
+     - in
+     - 64, 1
+     - read data, valid for one cycle two cycles after the grant
+
+The core grants a host table access in a cycle without an entry read and without BIST, to every channel in the mask at once.
