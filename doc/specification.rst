@@ -64,7 +64,7 @@ Samples are numbered by the cycle ``t`` in which they stand at the ``adc_*`` por
      - read-capture register at the SRAM pins
    * - 9 to 11
      - channel
-     - complex mixer: products, sums, round
+     - complex mixer: pre-adds, products, sums and round
    * - 12, 13
      - channel
      - gain product, round and saturate
@@ -173,7 +173,7 @@ Slots and commits
 
 Each channel's output is described per slot ``t``: the slot's result stands at ``dac_*`` in cycle ``t + 16``, and it echoes sample ``t - d``. At every chirp start ``t_c`` each channel commits the scenario entry for that chirp, and the entry governs slots ``t_c`` onwards, until the next commit. So with delay ``d`` the echo of the chirp-start sample itself appears in slot ``t_c + d`` (cycle ``t_c + 16 + d``), and the last ``d`` samples of the previous chirp are echoed with the new entry. Every channel commits in the same cycle.
 
-A commit loads the coarse delay, mode, gain, offset and Doppler increments, and the on bit, and restarts the offset phase. The on bit committed is the entry's on bit and ``CTRL.RUN``: with ``RUN`` clear, every commit turns its channel off. ``RUN`` is cleared by a core reset and when BIST starts, so channels come back only after the host has reloaded the tables and set ``RUN`` again.
+A commit loads the coarse delay, mode, gain, offset and Doppler increments, and the on bit, and restarts the offset phase. The on bit committed is the entry's on bit and ``CTRL.RUN``: with ``RUN`` clear, every commit turns its channel off and loads zero offset and Doppler increments, so that a table that was never loaded leaves no random phase behind. ``RUN`` is cleared by a core reset and when BIST starts, so channels come back only after the host has reloaded the tables and set ``RUN`` again.
 
 Scenario entry
 ~~~~~~~~~~~~~~
@@ -211,17 +211,17 @@ Each channel's table is a single-port 256 x 64 SRAM. Word 0 of an entry is bits 
 Frame walk
 ~~~~~~~~~~
 
-All channels share one entry index, which starts at 0 after a core reset. The commit at a chirp start uses the entry at the index, and the index then steps by one, wrapping to 0 after ``FRAME_LAST`` (255 after reset). Writing ``CTRL.FRAME_RESTART`` makes the next commit use entry 0. The entry is read from each table in a fixed cycle between the chirp start's arrival at the west edge and the commit, so chirp starts may follow each other in any cycles, even back to back.
+All channels share one entry index, which starts at 0 after a core reset. The commit at a chirp start uses the entry at the index. The index then goes to 0 if it equals ``FRAME_LAST`` (255 after reset), and otherwise steps by one modulo 256, so an index already above a lowered ``FRAME_LAST`` runs on to 255 before it wraps. Writing ``CTRL.FRAME_RESTART`` makes the next commit use entry 0. The entry is read from each table in a fixed cycle between the chirp start's arrival at the west edge and the commit, so chirp starts may follow each other in any cycles, even back to back.
 
 Mute
 ~~~~
 
-When a commit turns a channel on, or changes its effective coarse delay or its mode, the channel is muted for slots ``t_c`` to ``t_c + d - 1``, and adds zero to the sum. These slots would echo samples written before the chirp start with the new delay, or samples from before a reset or a BIST run. In slot ``t_c + d`` the delay line returns the chirp-start sample, and its stored chirp flag must be set. If it is not, the channel's sticky ``STATUS.FLAG_ERROR`` bit is set. A commit that changes none of the three leaves a mute in progress to run out. With ``d`` = 0 there is no muted slot.
+When a commit turns a channel on, or changes its effective coarse delay or its mode, the channel is muted for slots ``t_c`` to ``t_c + d - 1``, and adds zero to the sum. These slots would echo samples written before the chirp start with the new delay, or samples from before a reset or a BIST run. In slot ``t_c + d`` the delay line returns the chirp-start sample, and its stored chirp flag must be set. If it is not, the channel's sticky ``STATUS.FLAG_ERROR`` bit is set. A commit that changes none of the three leaves a mute in progress to run out, and a commit that leaves its channel off cancels any mute, so an off channel is never muted or checked. With ``d`` = 0 there is no muted slot, and the flag is checked in slot ``t_c``.
 
 BIST
 ----
 
-Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes and its output is zero. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step.
+Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the fifth cycle after the start is carried out. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step. A chirp start whose entry read had already begun still steps the index, with its on bit forced off.
 
 The test is March C- with solid backgrounds (all-zero and all-one words): write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. It runs on all five delay lines in parallel first, writing through port A and reading through port B, and then on all five tables. The delay lines are marched first so that BIST draws less power than the power virus (the tables' reads are the larger share). Each SRAM has a collar that compares its read data in its own read-capture register and keeps a sticky fail bit. A run takes about 7,700 cycles (64 us). At the end ``BIST_STATUS.DONE`` is set with a fail bit per memory, and every memory holds zeros, so every table entry reads as channel off.
 
@@ -244,13 +244,13 @@ Resets of one domain alone
      - what it clears
      - what it keeps
    * - core (``rst_n``)
-     - every ``clk`` register (registers to their reset values, channels off, entry index 0, ``RUN`` clear, BIST idle), both FIFOs on both sides, the parser and any packet in progress
+     - every ``clk`` register (registers to their reset values, channels off, entry index 0, ``RUN`` clear, BIST idle, the output sum and DAC registers, so ``dac_*`` read zero until new samples arrive), both FIFOs on both sides, the parser and any packet in progress
      - SRAM contents; the framing on ``cfg_clk`` keeps counting, so the rest of an interrupted packet is dropped at the port
    * - configuration (``cfg_rst_n``)
      - the framing, both FIFOs on both sides, the parser on ``clk``, any partly assembled table entry and any read-back in progress
      - registers, tables, channels, BIST and the sample path, which runs on undisturbed
 
-While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. They fall at the latest at the third ``cfg_clk`` rising edge after either reset port falls, and stay low until both domains are out of reset. Every word accepted before then (``cfg_in_valid`` and ``cfg_in_ready`` high at a rising edge) is counted by the framing. After a core reset alone, the framing drops the remaining words of a packet that was interrupted, so the next word taken as a header is a header. Packets accepted before the reset took hold are carried out whole or not at all, and a read-back in flight is lost, so the host times out and repeats it. After a configuration reset the next word accepted is a header.
+While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. They fall at the latest at the third ``cfg_clk`` rising edge after either reset port falls, and stay low until both domains are out of reset. Every word accepted before then (``cfg_in_valid`` and ``cfg_in_ready`` high at a rising edge) is counted by the framing. After a core reset alone, the framing drops the remaining words of a packet that was interrupted, so the next word taken as a header is a header. Packets accepted before the reset took hold are carried out whole or not at all, and a read-back in flight is lost, so the host times out and repeats it. After a configuration reset the next word accepted is a header. Both clocks must run for a reset to complete, because the ``clk`` side of the FIFOs leaves reset only after it has seen the ``cfg_clk`` side enter and leave it.
 
 Scan and clock gates
 --------------------

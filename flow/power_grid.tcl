@@ -1,0 +1,111 @@
+# Power grid: Metal1 rails, Metal5 straps, TopMetal1 stripes and the SRAM grids
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 03_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid. The TopMetal1 stripes stand every twentieth of the width, so that every fourth one,
+# at (2k+1)W/10, lies under a TopMetal2 strap of the chip and becomes a tap.
+# Here pdngen takes the offset to the first stripe's centre line.
+set stripe_pitch [expr {$core_width / (4 * $tap_stripes)}]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tap_stripe_width -spacing $tap_stripe_spacing \
+    -pitch $stripe_pitch -offset $stripe_pitch -number_of_straps [expr {4 * $tap_stripes - 1}] -starts_with POWER
+
+# The west and east columns are narrower than the stripe pitch, so each gets a pair of its own
+set pair_width [expr {2 * $tap_stripe_width + $tap_stripe_spacing}]
+foreach offset [list [expr {($west_column - $pair_width + $tap_stripe_width) / 2.0}] \
+        [expr {$core_width - ($east_column + $pair_width - $tap_stripe_width) / 2.0}]] {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $tap_stripe_width -spacing $tap_stripe_spacing \
+        -pitch $core_width -offset $offset -number_of_straps 1 -starts_with POWER
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grids. The macros' supply pins stand upright on Metal4 over their whole height, VDD! in
+# the periphery band at the pin edge and VDDARRAY! above it, so Metal5 straps cross the whole macro.
+# Over the SRAM rows Metal5 is the only layer left to signals, and the lane's east-west nets
+# (write data from the input column, sum inputs toward the output column, configuration and BIST
+# distribution) cross there. A pair of 2 um straps with its spacing takes about 15 tracks, so at
+# a 30 um pitch about 80% of the 523 tracks over a delay line stay free.
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -spacing $sram_strap_width \
+    -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4.0}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Metal5 straps across the width, between the macros. pdngen counts any rail near a Metal5 strap as
+# cut off from its TopMetal1 via stacks (PDN-0179), so these are drawn here. Each strap lies right
+# over a rail of its own net, VDD and VSS two rails apart, and joins the stacks that rise from it.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+}
+proc micron {value} { return [expr {round($value * $::dbu)}] }
+set vdd_rail [expr {$core_y + $row_height}]
+set strap_count 0
+for {set rail [expr {$vdd_rail + $core_strap_pitch / 2.0}]} {$rail + $row_height < $core_top} \
+        {set rail [expr {$rail + $core_strap_pitch}]} {
+    foreach net {VDD VSS} centre [list $rail [expr {$rail + $row_height}]] {
+        set bottom [micron [expr {$centre - $core_strap_width / 2.0}]]
+        set top [micron [expr {$centre + $core_strap_width / 2.0}]]
+        set cuts {}
+        foreach box $macros {
+            if {[$box yMax] + [micron 1] < $bottom || [$box yMin] - [micron 1] > $top} continue
+            lappend cuts [list [expr {[$box xMin] - [micron 1]}] [expr {[$box xMax] + [micron 1]}]]
+        }
+        set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        set left [micron $core_x]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut cut_left cut_right
+            if {$cut_left > $left} { odb::dbSBox_create $wire $metal5 $left $bottom $cut_left $top STRIPE }
+            set left [expr {max($left, $cut_right)}]
+        }
+        if {$left < [micron $core_right]} {
+            odb::dbSBox_create $wire $metal5 $left $bottom [micron $core_right] $top STRIPE
+        }
+        incr strap_count
+    }
+}
+puts "Metal5 straps across the width: $strap_count"
+
+# Block supply pins: the five tap stripe pairs, full core height
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach net {VDD VSS} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    for {set tap 0} {$tap < $tap_stripes} {incr tap} {
+        set centre [expr {$core_x + (2 * $tap + 1) * $core_width / (2.0 * $tap_stripes)}]
+        if {$net eq "VSS"} { set centre [expr {$centre + $tap_stripe_width + $tap_stripe_spacing}] }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $tm1 [micron [expr {$centre - $tap_stripe_width / 2.0}]] [micron $core_y] \
+            [micron [expr {$centre + $tap_stripe_width / 2.0}]] [micron $core_top]
+        $pin setPlacementStatus FIRM
+    }
+}
+
+# Every instance on the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 04_power_grid

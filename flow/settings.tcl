@@ -1,0 +1,61 @@
+# Targets and sizes that the flow and the floorplan check share
+
+# Design
+set flow_sdc constraints/drfm_func.sdc
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# Flattened names may keep the escape before a bracket
+set delay_line_pattern {g_channel\\?\[(\d+)\\?\].*u_delay_ram.*u_macro$}
+set table_pattern {g_channel\\?\[(\d+)\\?\].*u_table_ram.*u_macro$}
+set channels 5
+
+# Floorplan
+# Core size from the measured netlist at 54% utilization:
+#   standard cells after scan replacement   935,457 um2 (66,896 cells, buffers removed)
+#   tie cells, one for each constant pin     52,900 um2 (7,286 x 7.26 um2)
+#   clock tree and repair, 15%              148,254 um2
+#   SRAMs, 5 x (150,650 + 93,181)         1,219,153 um2
+#   total                                 2,355,764 um2, / 0.54 = 4,362,526 um2
+# At 1.6 to 1 that is 2,642 x 1,651 um. The width is a multiple of 2.4 um, so that the site
+# (0.48) and a twentieth of it (the stripe pitch) lie on the grid, and the height is 437 rows.
+set utilization_target 54.0
+set core_width 2640.0
+set core_height 1651.86
+set core_margin_x 10.08
+set core_margin_y 11.34
+set south_strip 41.58
+set west_column 120.0
+set east_column 120.0
+set pin_edge_halo 40.0
+set side_halo 10.0
+set row_height 3.78
+set site_width 0.48
+
+# Pins by side
+set pin_sides {
+    west  {clk rst_n adc_i* adc_q* adc_valid adc_chirp}
+    east  {dac_i* dac_q* dac_valid}
+    south {cfg_clk cfg_rst_n cfg_in_* cfg_out_* scan_en scan_mode scan_in* scan_out*}
+}
+
+# Scan
+set scan_flop sg13g2_sdfrbpq_1
+set scan_chains {clk 8 cfg_clk 1}
+set synchronizer_first_stage {first_stage}
+
+# Routing
+set signal_layers Metal2-Metal5
+set lowest_signal_layer Metal1
+set highest_signal_layer Metal5
+set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
+
+# Power grid
+set tap_stripes 5
+set tap_stripe_width 12.0
+set tap_stripe_spacing 4.0
+set core_strap_width 2.0
+set core_strap_pitch 60.48
+set sram_strap_width 2.0
+set sram_strap_pitch 30.0
+
+# Placement
+set placement_density 0.60

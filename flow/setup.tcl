@@ -1,0 +1,93 @@
+# Kit, corners and stage databases, sourced by every OpenROAD stage
+
+set flow_out $::env(FLOW_OUT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+
+set_thread_count 6
+
+# Views of a macro: the kit's own. The platform's copy of the 256x64 Liberty gives its outputs a
+# maximum capacitance of 6.4e-14 pF, which stops repair_design (RSZ-0169).
+proc macro_view {kind name suffix} {
+    foreach folder [list $::sram_ref $::platform] {
+        set path $folder/$kind/$name$suffix
+        if {[file exists $path]} { return $path }
+    }
+    error "no $kind view of $name"
+}
+
+# Corners
+set corners {
+    slow    {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typical {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+    fast    {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+define_corners {*}[dict keys $corners]
+dict for {corner views} $corners {
+    lassign $views cell_view macro_corner
+    read_liberty -corner $corner $platform/lib/$cell_view.lib
+    foreach macro $sram_masters {
+        read_liberty -corner $corner [macro_view lib $macro _$macro_corner.lib]
+    }
+}
+
+# Physical views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $sram_masters {
+    read_lef [macro_view lef $macro .lef]
+}
+
+# Stage databases
+proc stage_path {stage} {
+    return $::flow_out/$stage.odb
+}
+
+proc load_stage {stage} {
+    read_db [stage_path $stage]
+    read_flow_constraints
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal $::signal_layers -clock $::signal_layers
+    }
+}
+
+proc save_stage {stage} {
+    write_db [stage_path $stage]
+}
+
+# The flow times the functional mode with the test controls free
+set flow_test_free 1
+proc read_flow_constraints {} {
+    read_sdc $::flow_sdc
+    source $::platform/setRC.tcl
+}
+
+# Stage summary: slack at each corner, area and utilization
+proc report_stage {stage} {
+    set report [open $::flow_out/reports/$stage.txt w]
+    foreach corner {slow typical fast} {
+        puts $report [format "%-8s setup wns %8.3f tns %10.3f  hold wns %8.3f" $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min]]
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [expr {[[$block getCoreArea] area] / double($dbu * $dbu)}]
+    puts $report [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
+        $cells $macros $core [expr {100.0 * ($cells + $macros) / $core}]]
+    close $report
+    puts [exec cat $::flow_out/reports/$stage.txt]
+}

@@ -1,0 +1,60 @@
+# drfm sign-off configuration; the limits are the specification's
+include = "signoff/drfm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/01_synth.v"
+odb = "build/flow/12_final.odb"
+gds = "build/flow/12_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drfm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drfm_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Supply enters where the chip's TopMetal2 straps cross the block's TopMetal1 tap stripes, at
+# x = 10.08 + (2k+1) x 2640 / 10 um (VSS 16 um east of VDD) and half the core height.
+[power]
+sources.VDD = [["TopMetal1", 274.08, 837.27], ["TopMetal1", 802.08, 837.27], ["TopMetal1", 1330.08, 837.27],
+               ["TopMetal1", 1858.08, 837.27], ["TopMetal1", 2386.08, 837.27]]
+sources.VSS = [["TopMetal1", 290.08, 837.27], ["TopMetal1", 818.08, 837.27], ["TopMetal1", 1346.08, 837.27],
+               ["TopMetal1", 1874.08, 837.27], ["TopMetal1", 2402.08, 837.27]]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by a scan flop and stitches the chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_request_fifo.write_gray", "u_config.u_request_fifo.read_gray",
+        "u_config.u_response_fifo.write_gray", "u_config.u_response_fifo.read_gray",
+        "u_config.cfg_side_reset_held"]
+reason = "Gray pointers of the two FIFOs, and the cfg_clk side reset seen from clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_request_fifo.storage*", "u_config.u_response_fifo.storage*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset port has a reset synchronizer in both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode hands both reset ports to the logic past the synchronizers"
