@@ -315,7 +315,7 @@ Where requests meet
    * - table loads for one chirp's entries sent as several packets
      - each packet is atomic, but a chirp may fall between two packets and see some channels new and others old. Send all channels of a scene in one packet
    * - register write to ``CTRL`` (``RUN``, ``FRAME_RESTART``) in the cycle of a commit
-     - the commit uses the value before the write; the write counts from the next commit. Seen from the host the order is free, and the effect is never partial
+     - every lane keeps a copy of ``RUN`` one cycle behind the register, so a commit uses the value from before a write that lands in its own cycle or the cycle before, and the write counts from the next commit. Seen from the host the order is free, and the effect is never partial
    * - write of a staging coefficient or ``CORR_APPLY`` close to a chirp start
      - the set applied is the whole staged set as it stood when the chirp start was seen, never a part of one write's effect on a sample; if the apply arrives after the chirp start it waits for the next one
    * - table read during a table load

@@ -54,6 +54,7 @@ module drfm_channel (
   logic [63:0] entry_word;
   logic [19:0] committed_offset_increment;
   logic [19:0] committed_doppler_increment;
+  logic lane_run;
   logic [31:0] line_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -80,7 +81,7 @@ module drfm_channel (
     .core_reset(core_reset),
     .branch(branch),
     .bist_busy(bist_busy),
-    .run(run),
+    .run(lane_run),
     .frame_last(frame_last),
     .frame_restart(frame_restart),
     .entry_index(entry_index),
@@ -155,10 +156,21 @@ module drfm_channel (
     .gated_clk(gated_clk)
   );
 
+  // RUN is copied beside each lane, because the register file sits in the south
+  // strip and the commit logic of every lane reads it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane_run <= 1'b0;
+    end else begin
+      lane_run <= run;
+    end
+  end
+
   // A commit with RUN clear loads zero increments, so that a table that was
   // never loaded leaves no random Doppler phase behind.
-  assign committed_offset_increment = run ? entry_word[43:24] : 20'd0;
-  assign committed_doppler_increment = run ? entry_word[63:44] : 20'd0;
+  assign committed_offset_increment = lane_run ? entry_word[43:24] : 20'd0;
+  assign committed_doppler_increment = lane_run ? entry_word[63:44] : 20'd0;
 
   drfm_oscillator u_oscillator (
     .clk(clk),
