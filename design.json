@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=correction",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/specification.rst",

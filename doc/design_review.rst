@@ -19,12 +19,12 @@ First review
      - With every channel off during reset, each channel's clock gate held its clock low, so a power-up value in a gain register reached the DAC, and a channel turned off could not read its next entry or advance its Doppler phase.
      - high
      - Channel control and both phase accumulators run on the ungated clock. The gate covers only sine and cosine, mixer and gain, and opens on the on bit or the core reset.
-     - ``test=chirp_changes`` (off at one chirp, on at the next, off and on mid-frame, core reset while off); gate-level runs from random and all-ones starts; four-state reset script with both DAC buses checked
+     - ``test=modes`` (off at one chirp, on at the next, off and on mid-frame, core reset while off); gate-level runs from random and all-ones starts; four-state reset script with both DAC buses checked
    * - R2
      - A channel turned off mid-echo left its last gain product in the gated registers, and the sum added it to every later DAC word.
      - high
      - Each sum input is masked by the channel's ungated on and not-muted bit, delayed to the sum stage.
-     - ``test=chirp_changes``: the DAC equals the other channels' sum from the first affected slot
+     - ``test=modes``: the DAC equals the other channels' sum from the first affected slot
    * - R3
      - A reset of one domain alone cleared only that side's FIFO pointers, so request words were replayed and stale responses sent.
      - high
@@ -49,7 +49,7 @@ First review
      - Coarse delay 511 reads the word being written. The kit's model returns the old word, so benches pass while silicon has no defined result.
      - medium
      - The commit clamps the delay to 510, and the delay-line wrapper asserts that both ports never address one word in one cycle.
-     - ``test=chirp_changes`` with an entry of 511 and the assertion live
+     - ``test=modes`` with an entry of 511 and the assertion live
    * - R8
      - BIST started during traffic mixed march words into the sum, and commits took march words as entries.
      - medium
@@ -112,7 +112,7 @@ Second review
      - After power-up or BIST, the first chirp start commits undefined or march data and can turn a channel on.
      - medium
      - ``CTRL.RUN`` is cleared by a core reset and at BIST start, and without it no commit turns a channel on.
-     - ``test=bist`` and ``test=chirp_changes``: chirps before ``RUN`` leave every channel off
+     - ``test=bist`` and ``test=modes``: chirps before ``RUN`` leave every channel off
    * - S4
      - Five single-channel table loads take longer than a chirp, so channels take their new entries a frame apart.
      - medium

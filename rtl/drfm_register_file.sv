@@ -145,8 +145,10 @@ module drfm_register_file #(
         read_data[7:0] = restart_in_flight ? 8'd0 : entry_index;
       end
       ADDRESS_CHANNEL_STATE: begin
-        read_data[CHANNELS-1:0] = bist_start ? '0 : channel_on;
-        read_data[8+:CHANNELS] = channel_muted;
+        // The lanes clear their on and mute bits one edge after BIST starts, so
+        // both are hidden from the start pulse on.
+        read_data[CHANNELS-1:0] = (bist_start || bist_busy) ? '0 : channel_on;
+        read_data[8+:CHANNELS] = (bist_start || bist_busy) ? '0 : channel_muted;
       end
       ADDRESS_DC_I: begin
         read_data[11:0] = dc_i;

@@ -316,7 +316,7 @@ package drfm_model_pkg;
         g_i = sat(rnd(m_i * channel_gain[ch], 11), 16);
         g_q = sat(rnd(m_q * channel_gain[ch], 11), 16);
 
-        if (flag_check_slot[ch] == slot) begin
+        if (on[ch] && flag_check_slot[ch] == slot) begin
           if (!read[29])
             flag_error[ch] = 1'b1;
           flag_check_slot[ch] = -1;
@@ -359,16 +359,24 @@ package drfm_model_pkg;
         new_mode = e[10];
         coarse = int'(e[8:0]);
         new_delay = new_mode ? 0 : ((coarse == 511) ? 510 : coarse);
-        if ((new_on && !on[ch]) || new_delay != delay[ch] || new_mode != offset_mode[ch]) begin
+
+        // mute and flag check, cancelled by a commit that leaves the channel off
+        if (!new_on) begin
+          mute_left[ch] = 0;
+          flag_check_slot[ch] = -1;
+        end else if (!on[ch] || new_delay != delay[ch] || new_mode != offset_mode[ch]) begin
           mute_left[ch] = new_delay;
           flag_check_slot[ch] = slot + new_delay;
         end
+
         on[ch] = new_on;
         delay[ch] = new_delay;
         offset_mode[ch] = new_mode;
         channel_gain[ch] = longint'(e[23:12]);
-        offset_increment[ch] = e[43:24];
-        doppler_increment[ch] = e[63:44];
+
+        // with RUN clear both increments are loaded as zero
+        offset_increment[ch] = run ? e[43:24] : '0;
+        doppler_increment[ch] = run ? e[63:44] : '0;
         offset_phase[ch] = '0;
       end
       entry_index = (used == frame_last) ? 8'd0 : used + 8'd1;
@@ -405,13 +413,7 @@ package drfm_model_pkg;
         REG_CTRL: v = {29'b0, apply_pending, restart_pending, run};
         REG_STATUS: v = {23'b0, packet_error, 3'b0, flag_error};
         REG_FRAME_LAST: v = {24'b0, frame_last};
-        REG_CHANNEL_STATE: begin
-          v = channel_state();
-          // the mute bit of a channel that stays off is undefined, so it is not compared
-          for (int ch = 0; ch < CHANNELS; ch++)
-            if (!on[ch])
-              mask[8 + ch] = 1'b0;
-        end
+        REG_CHANNEL_STATE: v = channel_state();
         REG_DC_I: v = {20'b0, staged_dc_i};
         REG_DC_Q: v = {20'b0, staged_dc_q};
         REG_GAIN_I: v = {16'b0, staged_gain_i};
@@ -458,14 +460,18 @@ package drfm_model_pkg;
       endcase
     endfunction
 
-    // The start silences results already in the pipeline too, so the DAC may
-    // fall to zero in any cycle after the packet; the bench accepts one switch.
+    // The start silences results already in the pipeline too. The ports do not
+    // fix the cycle in which the DUT carries it out, so the bench accepts one
+    // switch to zero within a window after the packet.
     function void bist_start();
       bist_busy = 1;
       bist_done = 0;
       run = 0;
-      for (int ch = 0; ch < CHANNELS; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++) begin
         on[ch] = 0;
+        mute_left[ch] = 0;
+        flag_check_slot[ch] = -1;
+      end
       for (int p = 0; p < LATENCY; p++) begin
         pipeline[p].i = 16'h0;
         pipeline[p].q = 16'h0;

@@ -54,12 +54,14 @@ module drfm_tb;
 
   // run settings
   string test_name;
-  real period_ns;
-  real clk_high_ns;
-  real clk_low_ns;
-  real cfg_period_ns;
-  real cfg_phase_ns;
-  real watchdog_us;
+  // The clocks and the watchdog wait for these, so they start at zero even where
+  // a gate-level run fills uninitialized variables at random.
+  real period_ns = 0.0;
+  real clk_high_ns = 0.0;
+  real clk_low_ns = 0.0;
+  real cfg_period_ns = 0.0;
+  real cfg_phase_ns = 0.0;
+  real watchdog_us = 0.0;
 
   // error reporting
   bit trace;
@@ -147,7 +149,6 @@ module drfm_tb;
   longint ghost_valid_until;
   longint ghost_opened;
   longint ghost_release_at;
-  bit ghost_mixed;
   bit data_switched;
   bit valid_switched;
   longint main_release_at;
@@ -194,12 +195,6 @@ module drfm_tb;
       if (cycle > ghost_data_until) begin
         if (!same_data(m))
           report_error($sformatf("DAC cycle %0d: expected %s, actual %s (switch window closed)", cycle,
-                                 word_text(m.valid, m.i, m.q), word_text(dac_valid, dac_i, dac_q)));
-      end else if (ghost_mixed) begin
-        // stages without reset may still flush a word from before a two-cycle reset
-        if (!same_data(m) && !same_data(ghost_expected))
-          report_error($sformatf("DAC cycle %0d: expected %s or %s, actual %s", cycle,
-                                 word_text(ghost_expected.valid, ghost_expected.i, ghost_expected.q),
                                  word_text(m.valid, m.i, m.q), word_text(dac_valid, dac_i, dac_q)));
       end else if (!data_switched) begin
         if (!same_data(ghost_expected)) begin
@@ -426,7 +421,6 @@ module drfm_tb;
       ghost_data_until = next_ghost_release_at + LATENCY;
       ghost_valid_until = next_ghost_release_at + LATENCY;
       ghost_opened = cycle;
-      ghost_mixed = 0;
       data_switched = 0;
       valid_switched = 0;
       next_ghost = null;
@@ -453,23 +447,22 @@ module drfm_tb;
   // core reset events, seen at the clk edge after the port moved
   //
   // The port falls in cycle n and the edge n+1 sees it. The reset takes hold at
-  // edge n+2, so dac_valid is zero by cycle n+3; datapath stages without reset
-  // may hold data words until cycle n+6. After a rise in cycle m the first
-  // sample taken is that of cycle m+3 or m+4.
+  // edge n+2 and clears the output sum and DAC registers, so every DAC output is
+  // zero from cycle n+3 on. After a rise in cycle m the first sample taken is
+  // that of cycle m+3 or m+4.
   bit rst_seen;
   bit rst_fell;
 
   always @(negedge rst_n)
     rst_fell = 1;
 
-  function automatic void open_fall_window(bit mixed);
+  function automatic void open_fall_window();
     ghost = alternatives[0].copy();
     ghost_expected = expected[0];
     ghost_opened = cycle;
-    ghost_data_until = cycle + 5;
-    ghost_valid_until = cycle + 2;
+    ghost_data_until = cycle + 1;
+    ghost_valid_until = cycle + 1;
     ghost_release_at = -1;
-    ghost_mixed = mixed;
     data_switched = 0;
     valid_switched = 0;
     alternatives[0].core_reset();
@@ -488,8 +481,11 @@ module drfm_tb;
       return;
     if (alternatives.size() > 1)
       report_error("bench: core reset with an outcome still open");
-    if (fall) begin
-      open_fall_window(0);
+    if (fall && scan_mode) begin
+      // the port resets directly, so the DAC reads zero from the next edge
+      alternatives[0].core_reset();
+    end else if (fall) begin
+      open_fall_window();
     end else if (rise) begin
       ghost = alternatives[0].copy();
       ghost_expected = expected[0];
@@ -497,13 +493,12 @@ module drfm_tb;
       ghost_release_at = cycle + 3;
       ghost_data_until = cycle + 3 + LATENCY;
       ghost_valid_until = cycle + 3 + LATENCY;
-      ghost_mixed = 0;
       data_switched = 0;
       valid_switched = 0;
       main_release_at = cycle + 2;
     end else begin
       // a pulse within one cycle is stretched to two; the release follows the fall window
-      open_fall_window(1);
+      open_fall_window();
       next_ghost = alternatives[0].copy();
       next_ghost_release_at = cycle + 3;
       next_ghost_from = cycle + 6;
@@ -565,6 +560,7 @@ module drfm_tb;
   bit ready_fell;
 
   longint bist_end_cycle;
+  longint last_response_cycle;
 
   function automatic void model_bist_finish();
     bist_end_cycle = cycle;
@@ -576,6 +572,7 @@ module drfm_tb;
   function automatic void receive(bit [31:0] word);
     expected_word_t e;
     rx_words++;
+    last_response_cycle = cycle;
     if (rx_expected.size() == 0 && alternatives[0].deferred.size() > 0)
       model_bist_finish();
     if (rx_expected.size() == 0) begin
@@ -598,7 +595,9 @@ module drfm_tb;
     bit any_low;
     cfg_edge++;
 
-    // reset window: no transfer from the fourth edge after a port falls until both ports are high
+    // Reset window: no transfer from the fourth edge after a port falls until both
+    // ports are high. In scan mode the ports act directly, so the window starts at
+    // the second edge and ends with the rise.
     any_low = !rst_n || !cfg_rst_n;
     if ((!rst_n && rst_cfg_seen) || (!cfg_rst_n && cfg_rst_cfg_seen))
       edges_since_fall = 1;
@@ -611,7 +610,8 @@ module drfm_tb;
     rst_cfg_seen = rst_n;
     cfg_rst_cfg_seen = cfg_rst_n;
     // both domains leave reset at the earliest at the fourth edge after the later port rises
-    if ((any_low && edges_since_fall >= 4) || (!any_low && edges_since_fall > 0 && edges_since_rise <= 4)) begin
+    if ((any_low && edges_since_fall >= (scan_mode ? 2 : 4)) ||
+        (!any_low && !scan_mode && edges_since_fall > 0 && edges_since_rise <= 4)) begin
       if (cfg_in_valid && cfg_in_ready)
         handshakes_in_reset++;
       if (cfg_out_valid && cfg_out_ready)
@@ -803,7 +803,7 @@ module drfm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic cycles(int n);
     repeat (n) @(negedge clk);
@@ -896,7 +896,6 @@ module drfm_tb;
     ghost_data_until = cycle + 600;
     ghost_valid_until = cycle + 600;
     ghost_release_at = -1;
-    ghost_mixed = 0;
     data_switched = 0;
     valid_switched = 0;
   endfunction
@@ -1309,6 +1308,7 @@ module drfm_tb;
   task automatic run_bist();
     bit [63:0] scene [CHANNELS];
     longint bist_sent;
+    int answered;
     stimulus = STIM_CHIRP;
     power_up();
 
@@ -1336,9 +1336,21 @@ module drfm_tb;
     cycles(250);
     next_chirp = -1;
 
-    // BIST started mid-chirp
+    // BIST started mid-chirp. The DAC must read zero from the fifth cycle after the
+    // start is carried out, so at the latest five cycles after the answer to a read
+    // queued behind it.
     bist_sent = cycle;
     send_bist_start();
+    answered = rx_words + 2;
+    reg_read(REG_CHANNEL_STATE);
+    while (rx_words < answered && cycle < bist_sent + 500)
+      @(negedge clk);
+    if (rx_words < answered) begin
+      report_error("no answer to the read behind the BIST start");
+    end else begin
+      ghost_data_until = last_response_cycle + 5;
+      ghost_valid_until = last_response_cycle + 5;
+    end
     cycles(300);
     reg_read(REG_BIST_STATUS);
     reg_read(REG_CTRL);
@@ -1412,6 +1424,39 @@ module drfm_tb;
     reg_read(REG_CHANNEL_STATE);
     reg_read(REG_BIST_STATUS);
     reg_read(REG_STATUS);
+    reg_write(REG_FRAME_LAST, 255);
+    reg_write(REG_CTRL, 32'h2);
+    config_end();
+
+    // entry 0 with RUN clear, entry 1 turns every channel on, and entry 2 (all zero
+    // since BIST) turns them off 30 samples later, in mid-mute
+    extra_chirp = cycle + 20;
+    wait_chirps(chirp_count + 1);
+    cycles(10);
+    config_begin();
+    reg_write(REG_CTRL, 32'h1);
+    config_end();
+    chirp_period = 30;
+    chirp_limit = chirp_count + 2;
+    next_chirp = cycle + 20;
+    wait_chirps(chirp_limit);
+    cycles(5);
+    config_begin();
+    reg_read(REG_CHANNEL_STATE);
+
+    // the index (3) stays above a lowered FRAME_LAST, runs on to 255 and wraps
+    reg_write(REG_FRAME_LAST, 2);
+    reg_read(REG_ENTRY_INDEX);
+    config_end();
+    chirp_period = 3;
+    chirp_limit = chirp_count + 257;
+    next_chirp = cycle + 20;
+    wait_chirps(chirp_limit);
+    cycles(300);
+    config_begin();
+    reg_read(REG_ENTRY_INDEX);
+    reg_read(REG_CHANNEL_STATE);
+    reg_read(REG_STATUS);
     config_end();
   endtask
 
@@ -1419,6 +1464,8 @@ module drfm_tb;
   task automatic run_core_reset();
     bit [63:0] scene [CHANNELS];
     bit [63:0] late_scene [CHANNELS];
+    int run_confirmed;
+    int chirps_before;
     stimulus = STIM_NOISE;
     invalid_permille = 10;
     power_up();
@@ -1474,22 +1521,33 @@ module drfm_tb;
     repeat (5) @(negedge cfg_clk);
     tx_word_limit = -1;
     ready_permille = 1000;
-    // the rest of the load is dropped at the port; only the register write may act
+    // the rest of the load is dropped at the port; only the register writes may act
     reg_write(REG_FRAME_LAST, 2);
     reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_CTRL);
+    run_confirmed = rx_words + 2;
     reg_read(REG_FRAME_LAST);
     reg_read(REG_DC_I);
     reg_read(REG_STATUS);
     table_read(1, 8'd2);
-    reg_read(REG_CTRL);
     wait (rst_n === 1'b1);
+
+    // The first chirp start is sample 40 after the release at the fourth edge, and
+    // entry 0 turns channel 1 on at coarse delay 300 over stale words with chirp
+    // flags. The reset cleared RUN, so the CTRL read behind the RUN write must be
+    // answered before that chirp start, or the case is not exercised.
+    chirp_period = 0;
+    chirps_before = chirp_count;
+    next_chirp = cycle + 44;
+    while (rx_words < run_confirmed && cycle < next_chirp)
+      @(negedge clk);
+    if (rx_words < run_confirmed)
+      report_error($sformatf("bench timing: RUN not confirmed by chirp start at cycle %0d", next_chirp));
+    else
+      info($sformatf("RUN confirmed at cycle %0d, %0d cycles before the chirp start", cycle, next_chirp - cycle));
     wait_responses();
     expect_no_handshakes("core reset after word 2 of a table load");
-
-    // first chirp 40 samples on: entry 0 turns channel 1 on at coarse delay 300 over stale words
-    chirp_period = 0;
-    next_chirp = cycle + 40;
-    wait_chirps(chirp_count + 1);
+    wait_chirps(chirps_before + 1);
     cycles(120);
     config_begin();
     reg_read(REG_CHANNEL_STATE);
@@ -1897,6 +1955,84 @@ module drfm_tb;
     config_end();
   endtask
 
+  // Scan mode with scan_en low: the reset ports act on the logic directly, which
+  // otherwise runs as in operation. Samples are held invalid while a port rises,
+  // because the first sample taken is then earlier than the bench's window.
+  task automatic run_scan_reset();
+    bit [63:0] scene [CHANNELS];
+    stimulus = STIM_NOISE;
+    invalid_permille = 1000;
+    scan_mode = 1'b1;
+    power_up();
+
+    for (int e = 0; e < 2; e++) begin
+      scene[0] = entry(1, 0, 14, 1600, 'h00300, 'h00021 * (e + 1));
+      scene[1] = entry(1, 0, 70, 1200, -'h00200, 'h00013);
+      scene[2] = entry(e == 0, 0, 3, 1900, 'h01000, -'h00020);
+      scene[3] = entry(1, 1, 0, 1000, 'h04000, 'h00005);
+      scene[4] = entry(1, 0, 130, 1400, 'h00050, -'h00003);
+      load_scene(8'(e), scene);
+    end
+    reg_write(REG_FRAME_LAST, 1);
+    reg_write(REG_CTRL, 32'h1);
+    fence();
+    invalid_permille = 20;
+    chirp_period = 250;
+    next_chirp = cycle + 30;
+    wait_chirps(3);
+    cycles(150);
+    config_begin();
+    reg_read(REG_CHANNEL_STATE);
+    reg_read(REG_ENTRY_INDEX);
+    config_end();
+
+    // core reset in mid-echo: the DAC reads zero from the first edge after the fall
+    next_chirp = -1;
+    @(posedge clk);
+    #(2.9);
+    rst_n = 1'b0;
+    cycles(6);
+    invalid_permille = 1000;
+    cycles(6);
+    #(1.4);
+    rst_n = 1'b1;
+    cycles(10);
+    invalid_permille = 20;
+    cycles(30);
+    config_begin();
+    reg_read(REG_CTRL);
+    reg_read(REG_ENTRY_INDEX);
+    reg_read(REG_CHANNEL_STATE);
+    reg_write(REG_FRAME_LAST, 1);
+    reg_write(REG_CTRL, 32'h1);
+    config_end();
+    chirp_period = 250;
+    next_chirp = cycle + 30;
+    wait_chirps(chirp_count + 2);
+    next_chirp = -1;
+    cycles(150);
+
+    // Configuration reset with reads streaming: the words presented at the second
+    // and third edges after the fall must not move. Words queued after that wait
+    // for the rise.
+    for (int k = 0; k < 40; k++)
+      reg_read(k % 2 ? REG_FRAME_LAST : REG_CTRL);
+    cycles(30);
+    fork
+      cfg_reset_pulse(16.667 - 4.0, 8);
+    join_none
+    wait (cfg_rst_n === 1'b0);
+    repeat (2) @(negedge cfg_clk);
+    tx_flush_request = 1;
+    @(negedge cfg_clk);
+    reg_read(REG_CTRL);
+    reg_read(REG_FRAME_LAST);
+    reg_read(REG_CHANNEL_STATE);
+    wait (cfg_rst_n === 1'b1);
+    wait_responses();
+    expect_no_handshakes("configuration reset in scan mode");
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": begin watchdog_us = 150.0; run_workload(); end
@@ -1909,6 +2045,7 @@ module drfm_tb;
       "cfg_reset": begin watchdog_us = 100.0; run_cfg_reset(); end
       "correction": begin watchdog_us = 100.0; run_correction(); end
       "backpressure": begin watchdog_us = 150.0; run_backpressure(); end
+      "scan_reset": begin watchdog_us = 60.0; run_scan_reset(); end
       default: begin
         $display("ERROR: unknown run %s", test_name);
         $display("BENCH FAIL");
@@ -1965,7 +2102,6 @@ module drfm_tb;
     ghost_data_until = -1;
     ghost_valid_until = -1;
     ghost_release_at = -1;
-    ghost_mixed = 0;
     main_release_at = -1;
     next_ghost = null;
     next_ghost_from = -1;
