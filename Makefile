@@ -9,10 +9,11 @@ DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 DESIGN_INC := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['inc']))")
 export FLOW_OUT DESIGN_FILES DESIGN_INC
 
-OPENROAD := openroad -exit -no_init -threads 6
+OPENROAD := openroad -exit -no_init -threads 8
 COMMON := flow/setup.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place scan-chains place ci-place route-probe check-floorplan early clean-flow
+.PHONY: synth floorplan global-place scan-chains place cts global-route route final gds eco views signoff clock-report \
+	ci-place route-probe check-floorplan early clean-flow
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
 define stage
@@ -52,6 +53,53 @@ place: scan-chains
 	$(call stage,07_repair_design,$(FLOW_OUT)/06_scan_chains.odb $(COMMON) flow/repair_design.tcl,$(FLOW_OUT)/07_repair_design.odb,$(OPENROAD) flow/repair_design.tcl)
 	$(call stage,08_detail_place,$(FLOW_OUT)/07_repair_design.odb $(COMMON) flow/detail_place.tcl,$(FLOW_OUT)/08_detail_place.odb,$(OPENROAD) flow/detail_place.tcl)
 
+# Clock tree with setup and hold repair
+cts: place
+	$(call stage,09_clock_tree,$(FLOW_OUT)/08_detail_place.odb $(COMMON) flow/clock_tree.tcl,$(FLOW_OUT)/09_clock_tree.odb,$(OPENROAD) flow/clock_tree.tcl)
+
+# Global route with repair and antennas, then detailed route
+global-route: cts
+	$(call stage,10_global_route,$(FLOW_OUT)/09_clock_tree.odb $(COMMON) flow/global_route.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+
+route: global-route
+	$(call stage,11_detail_route,$(FLOW_OUT)/10_global_route.odb $(COMMON) flow/detail_route.tcl,$(FLOW_OUT)/11_detail_route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+# Fill, final database, DEF and netlist
+final: route
+	$(call stage,12_final,$(FLOW_OUT)/11_detail_route.odb $(COMMON) flow/finish.tcl,$(FLOW_OUT)/12_final.odb,$(OPENROAD) flow/finish.tcl)
+
+STREAM := flow/stream_gds.sh
+PICTURE := klayout -zz -r flow/layout_picture.py
+
+gds: final
+	$(call stage,12_gds,$(FLOW_OUT)/12_final.def $(STREAM),$(FLOW_OUT)/12_final.gds,sh $(STREAM) $(FLOW_OUT)/12_final.def $(FLOW_OUT)/12_final.gds)
+	$(call stage,12_picture,$(FLOW_OUT)/12_final.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout.png,$(PICTURE) -rd gds=$(FLOW_OUT)/12_final.gds -rd png=$(FLOW_OUT)/reports/layout.png)
+
+# Scripted ECO on the routed database, and its GDS
+eco: gds
+	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(wildcard $(FLOW_OUT)/12_final_spef/*.spef) $(COMMON) flow/eco.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,13_gds,$(FLOW_OUT)/13_eco.def $(STREAM),$(FLOW_OUT)/13_eco.gds,sh $(STREAM) $(FLOW_OUT)/13_eco.def $(FLOW_OUT)/13_eco.gds)
+
+# Hand-off views of the ECO'd block; each Liberty corner in a session of its own
+VIEWS := build/views
+views: eco
+	@mkdir -p $(VIEWS)
+	$(call stage,views_layout,$(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/13_eco.gds $(COMMON) flow/views.tcl,$(VIEWS)/drfm.lef,$(OPENROAD) flow/views.tcl)
+	$(call stage,views_slow,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_slow.lib,env FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_typical,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_typical.lib,env FLOW_CORNER=typical $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_fast,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_fast.lib,env FLOW_CORNER=fast $(OPENROAD) flow/timing_view.tcl)
+
+clock-report: eco
+	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/13_eco.odb openroad -exit -no_init scripts/clock_report.tcl
+
+# Everything from the sources, then sign-off and the project's own checks
+signoff: views
+	signoff run signoff/drfm.toml --out build/signoff/full -j 8; status=$$?; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/13_eco.odb openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	$(MAKE) own-requirements own-checks || status=1; \
+	exit $$status
+
 # CI: synthesis through global placement and the stitching that follows it, then constraints,
 # macros and supplies on that database
 ci-place: scan-chains
@@ -71,4 +119,26 @@ early: place
 	signoff run signoff/drfm.toml --early $(FLOW_OUT)/08_detail_place.odb --out $(FLOW_OUT)/early
 
 clean-flow:
-	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.stamp $(FLOW_OUT)/01_synth.v $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.stamp $(FLOW_OUT)/*.v $(FLOW_OUT)/*.def $(FLOW_OUT)/*.gds \
+		$(FLOW_OUT)/*.stream.log $(FLOW_OUT)/klayout.lyt $(FLOW_OUT)/logs $(FLOW_OUT)/reports $(VIEWS)
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# The project's own checks on the newest database: scan flush, four-state reset,
+# power of three workloads and static drop at 1.25 times the virus power
+OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
+.PHONY: own-requirements scan-shift reset-x power-compare ir-report own-checks
+own-requirements:
+	python3 -m pip install -r scripts/requirements.txt
+scan-shift:
+	python3 scripts/scan_shift.py $(OWN_DB)
+reset-x:
+	python3 scripts/reset_x_check.py $(OWN_DB)
+power-compare:
+	python3 scripts/power_compare.py $(OWN_DB)
+ir-report: power-compare
+	python3 scripts/ir_report.py $(OWN_DB)
+own-checks: scan-shift reset-x ir-report

@@ -30,7 +30,10 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view leaves the drivers out, or write_timing_model counts them into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 

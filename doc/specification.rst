@@ -264,7 +264,7 @@ Floorplan and margins
 
 The SRAM read binds the core clock. The two-port macro's clock-to-output at the slow corner is 6.62 ns. With 5% derate (6.95 ns), 0.25 ns setup uncertainty and about 0.1 ns of capture setup, the read-capture register beside the pins leaves about 1.0 ns of the 8.333 ns period, so read data goes straight into that register. The macros' input hold at the slow corner reaches 1.04 ns, so the SRAM clock pins are clocked about 0.5 ns ahead of the register leaves, which pays most of that hold and adds read margin.
 
-The outline is a rectangle 1.6 wide to 1 tall at 54% utilization, where utilization is standard-cell area (without fill and decap) plus macro area over the core area. The ten SRAMs take 1,219,000 um2 (5 x 685.49 x 219.77 plus 5 x 784.48 x 118.78). The core is derived from the measured cell area at RTL freeze. The first plan, with about 1,000,000 um2 of cells after scan, tree and repair, gives about 4.1 mm2, 2,560 um wide and 1,600 um tall.
+The outline is a rectangle 1.6 wide to 1 tall at 54% utilization, where utilization is standard-cell area (without fill and decap) plus macro area over the core area. The ten SRAMs take 1,219,000 um2 (5 x 685.49 x 219.77 plus 5 x 784.48 x 118.78). The core is derived from the measured cell area at RTL freeze. The RTL is frozen with this revision of the specification. The measured area (935,000 um2 of cells after scan replacement, 53,000 um2 of ties, and 15% for the clock tree and repair) and the macros give 2,356,000 um2, which at 54% needs 4.36 mm2. The core is 2,640.00 x 1,651.86 um, and the die with its margins 2,660.16 x 1,674.54 um (4.455 mm2). The first plan, with about 1,000,000 um2 of cells after scan, tree and repair, gives about 4.1 mm2, 2,560 um wide and 1,600 um tall.
 
 Five channel lanes are stacked south to north above a south strip of about 40 um for the configuration front end and the BIST sequencer. In each lane the delay line sits at the west and the table at the east, both at the lane's top with their pins facing south into the lane's logic band. The mixer and gain cluster fills the gap of about 600 um between the two SRAMs. The west column (input stage, chirp tree root) and the east column (output sum, DAC registers) are about 120 um wide. Macros keep a halo of at least 40 um on the pin edge. Over the SRAMs only Metal5 is free for signals, so every north-south route runs in the columns or the gaps.
 

@@ -47,6 +47,10 @@ set signal_layers Metal2-Metal5
 set lowest_signal_layer Metal1
 set highest_signal_layer Metal5
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set route_threads 8
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Power grid
 set tap_stripes 5
@@ -59,3 +63,14 @@ set sram_strap_pitch 30.0
 
 # Placement
 set placement_density 0.60
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set sram_clock_lead 0.5
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.15
+set hold_margin 0.1

@@ -6,7 +6,7 @@ set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 
-set_thread_count 6
+set_thread_count 8
 
 # Views of a macro: the kit's own. The platform's copy of the 256x64 Liberty gives its outputs a
 # maximum capacitance of 6.4e-14 pF, which stops repair_design (RSZ-0169).
@@ -23,6 +23,11 @@ set corners {
     slow    {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typical {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
     fast    {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+# A session of one corner, as sign-off times them
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners [dict filter $corners key $::env(FLOW_CORNER)]
+    if {![dict size $corners]} { error "no corner $::env(FLOW_CORNER)" }
 }
 define_corners {*}[dict keys $corners]
 dict for {corner views} $corners {
@@ -64,10 +69,16 @@ proc read_flow_constraints {} {
     source $::platform/setRC.tcl
 }
 
+# Parasitics of the routed design, from the platform's extraction rules
+proc extract_routed_parasitics {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+}
+
 # Stage summary: slack at each corner, area and utilization
 proc report_stage {stage} {
     set report [open $::flow_out/reports/$stage.txt w]
-    foreach corner {slow typical fast} {
+    foreach corner [dict keys $::corners] {
         puts $report [format "%-8s setup wns %8.3f tns %10.3f  hold wns %8.3f" $corner \
             [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
             [worst_slack -corner $corner -min]]

@@ -116,7 +116,8 @@ close $table
 # One flat netlist for the back end
 flatten
 opt_clean -purge
-splitnets -ports
+# Ports stay buses: sign-off's gate simulation and power run bind the netlist to the RTL's ports
+splitnets
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 set total [count_cells {=drfm/t:sg13g2_*}]
 set buffers [count_cells {=drfm/t:sg13g2_buf_*}]

@@ -23,8 +23,8 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|passed, [0-9]+ failed' "build/ci/$name.log" | sed 's/^/   /' | head -n 40
 }
 
-# Sign-off's lock, design, bench and mutants checks need only the sources
-step function signoff run signoff/drfm.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+# Sign-off's lock, design, bench, coverage and mutants checks need only the sources
+step function signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 
 # Synthesis through detailed placement, with the flow's own constraint and supply checks
 step flow make ci-place place

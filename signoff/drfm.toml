@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/01_synth.v"
-odb = "build/flow/12_final.odb"
-gds = "build/flow/12_final.gds"
+odb = "build/flow/13_eco.odb"
+gds = "build/flow/13_eco.gds"
 
 [[mode]]
 name = "func"
@@ -35,12 +35,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches the chains after global placement"
 
+# Synthesis merges each Gray pointer's top bit with the binary count's top bit, which is the same
+# function, so bit 3 of each pointer crosses from the binary register.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.u_request_fifo.write_gray", "u_config.u_request_fifo.read_gray",
         "u_config.u_response_fifo.write_gray", "u_config.u_response_fifo.read_gray",
+        "u_config.u_request_fifo.write_binary[3]", "u_config.u_request_fifo.read_binary[3]",
+        "u_config.u_response_fifo.write_binary[3]", "u_config.u_response_fifo.read_binary[3]",
         "u_config.cfg_side_reset_held"]
-reason = "Gray pointers of the two FIFOs, and the cfg_clk side reset seen from clk"
+gated_by = ["u_config.cfg_side_wait"]
+reason = "Gray pointers of the two FIFOs, and the cfg_clk side reset seen from clk; the clk side synchronizers are cleared by cfg_side_wait, a clk register that holds them until the cfg_clk side has left reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,157 @@
+# Clock tree, SRAM clocks ahead of the registers, then setup and hold repair at slow and fast
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 08_detail_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins leave the tree for now
+# The tree builder would balance them with the register leaves. They are hung on the register
+# tree after it is built, at a point about half a nanosecond ahead of the leaves.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match *CLK [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getName] ne "clk"} { error "[$inst getName] clock pin not on clk" }
+        dict lappend sram_clock_pins [$inst getName] $iterm
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $sram_clock_pins]]]"
+
+# Tree
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register-tree buffers of the ungated clock, reached from the port through buffers only
+proc tree_drivers {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} continue
+        lappend drivers $output
+        lappend drivers {*}[tree_drivers [$output getNet]]
+    }
+    return $drivers
+}
+set tree_outputs [tree_drivers [$block findNet clk]]
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean_register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock==1"] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc distance {iterm x y} {
+    lassign [[$iterm getInst] getLocation] ix iy
+    return [expr {(abs($ix - $x) + abs($iy - $y)) / double($::dbu)}]
+}
+
+# One buffer for each SRAM, below its pin edge, on the tree net whose arrival plus the buffer's
+# own delay comes closest to the target. Each micron of distance counts as a picosecond.
+set ::db [ord::get_db]
+set target [expr {[mean_register_arrival] - $sram_clock_lead}]
+puts [format "mean register arrival %.3f ns, SRAM clock target %.3f ns" [expr {$target + $sram_clock_lead}] $target]
+set index 0
+dict for {name iterms} $sram_clock_pins {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] - round(($pin_edge_halo + 5.0) * $dbu)}]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    set buffer [odb::dbInst_create $block [$::db findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms { $iterm connect $net }
+    dict set sram_buffers $name $buffer
+    incr index
+}
+
+proc hook_sram {buffer target delay} {
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach output $::tree_outputs {
+        set net [$output getNet]
+        if {[llength [$net getITerms]] > $::clock_cluster_size} continue
+        set cost [expr {abs([arrival $output] + $delay - $target) + 0.001 * [distance $output $x $y]}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $best
+}
+
+# First with an estimate of the buffer's delay, then with the delay each one showed
+proc sram_pins {buffer} {
+    set pins {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+dict for {name buffer} $sram_buffers {
+    hook_sram $buffer $target $sram_clock_buffer_delay
+}
+estimate_parasitics -placement
+dict for {name buffer} $sram_buffers {
+    set delay [expr {[arrival [lindex [sram_pins $buffer] 0]] - [arrival [$buffer findITerm A]]}]
+    hook_sram $buffer $target $delay
+}
+estimate_parasitics -placement
+dict for {name buffer} $sram_buffers {
+    foreach iterm [sram_pins $buffer] {
+        puts [format "%-60s %.3f ns" [pin_name $iterm] [arrival $iterm]]
+    }
+}
+detailed_placement
+
+# Port budgets now count from the built tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_flow_constraints
+estimate_parasitics -placement
+report_stage 09_clock_tree_before_repair
+
+# Setup and hold at slow and fast together
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 09_clock_tree
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+    > $flow_out/reports/09_clock_tree_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack \
+    > $flow_out/reports/09_clock_tree_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/09_clock_tree_electrical.txt
+
+save_stage 09_clock_tree

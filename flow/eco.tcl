@@ -1,0 +1,179 @@
+# Scripted ECO on the routed database: timing and electrical repair, incremental routing, fill
+source [file join [file dirname [info script]] setup.tcl]
+set clock_tree_built 1
+
+# A further round starts from the last one: ECO_INPUT=13_eco ECO_OUTPUT=14_eco
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_final"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "13_eco"}]
+load_stage $input
+set block [ord::get_db_block]
+
+# Sign-off's parasitics of the input, copied from its run, else the platform's extraction. The two
+# disagreed by over 2 ns of setup slack on 12_final (run 06), so the first is preferred.
+# The folder keeps the hash of the database they were extracted from, so that stale files are
+# never read.
+set signoff_parasitics $flow_out/${input}_spef
+set spef_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set spef_source ""
+if {[file exists $signoff_parasitics/$input.odb.sha256]} {
+    set spef_source [string trim [exec cat $signoff_parasitics/$input.odb.sha256]]
+}
+if {$spef_source eq [lindex [exec sha256sum [stage_path $input]] 0]} {
+    dict for {corner name} $spef_corners {
+        read_spef -corner $corner $signoff_parasitics/$name.spef
+    }
+    puts "ECO: parasitics from $signoff_parasitics"
+} else {
+    extract_routed_parasitics
+    puts "ECO: parasitics from the platform's extraction"
+}
+
+proc electrical_violations {} {
+    set report $::flow_out/reports/${::output}_electrical_before.txt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    return [llength [regexp -all -inline {VIOLATED} [exec cat $report]]]
+}
+
+# Sign-off times shift mode on its own, where the scan inputs keep their hold checks. The
+# functional constraints false-path them, so here they get the shift mode's hold budget back.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0.0 [get_ports {scan_in[8]}]
+
+# What is left to repair
+set antenna_report $flow_out/reports/${output}_antenna_before.txt
+set antennas [check_antennas -report_file $antenna_report]
+set violations [electrical_violations]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf|dlygate)} $master] && $master ne $antenna_diode} { incr port_buffers; break }
+    }
+}
+puts [format "before ECO: setup %.3f ns, hold %.3f ns, %d electrical, %d antenna nets, %d ports without a buffer" \
+    $setup_slack $hold_slack $violations $antennas $port_buffers]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$antennas && !$port_buffers} {
+    puts "ECO: nothing to repair, the database is saved unchanged"
+} else {
+    # Cells and connections before the edits
+    proc connections {inst} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+    }
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [connections $inst]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+
+    # Clock leaves with a slow edge: the leaf buffer goes one size up, ahead of the timing repair.
+    # Sign-off allows 150 ps at typical. With three corners loaded, slew_max read below the
+    # slow corner's, so the bar is set a little under the limit.
+    set clock_leaf_slew 0.14
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
+        if {[get_property $pin slew_max] < $clock_leaf_slew} continue
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        set master [get_property $driver ref_name]
+        set index [lsearch $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1 || [get_full_name $driver] in $resized} continue
+        replace_cell $driver [lindex [get_lib_cells */[lindex $sizes [expr {$index + 1}]]] 0]
+        lappend resized [get_full_name $driver]
+    }
+    puts "ECO: [llength $resized] clock leaf buffers sized up"
+
+    # A buffer at every switching port, as sign-off asks. A second round would stack another one.
+    if {$port_buffers} {
+        buffer_ports -inputs -outputs
+    }
+
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Antenna diodes beside each pin that sign-off's rule check flagged
+    set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set diode_index 0
+    set net ""
+    set pin ""
+    foreach line [split [exec cat $antenna_report] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} { set pin ""; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {$pin eq "" || ![string match *VIOLATED* $line]} continue
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm $pin] }
+        if {$iterm ne "NULL"} {
+            set diode [odb::dbInst_create $block $diode_master eco_antenna_$diode_index]
+            incr diode_index
+            lassign [[$iterm getInst] getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect [$iterm getNet]
+        }
+        set pin ""
+    }
+    puts "ECO: $diode_index antenna diodes"
+    global_connect
+
+    # Only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Wires of every net whose pins changed, moved or were resized are routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [connections $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    set_thread_count $route_threads
+    detailed_route -output_drc $flow_out/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Rerouted long nets break the antenna rules again: 15 nets before the first ECO route and 56
+    # after it (run 07)
+    for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+        repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+        detailed_route -output_drc $flow_out/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    check_antennas -report_file $flow_out/reports/${output}_antenna.txt
+
+    filler_placement $fill_cells
+    global_connect
+}
+
+save_stage $output
+write_def $flow_out/$output.def
+write_verilog $flow_out/$output.v
+
+extract_routed_parasitics
+report_stage $output
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${output}_electrical.txt

@@ -1,0 +1,106 @@
+Layout runs
+===========
+
+The block is built by ``make`` from the synthesized netlist to the ECO'd GDS, one stage a
+database under ``build/flow``. Each row is a run that decided something; its record is in the file
+named in the first column. Setup and hold are at the slow corner unless noted, in ns. The build
+configuration names the make target and what differed from the row above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 8 8 8 8 8 8
+
+   * - run
+     - build configuration
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC markers
+     - utilization
+   * - `01 <01_clock_tree.rst>`_
+     - ``make cts``, cluster 8, SRAM clocks hung 0.5 ns early, hold margin 0.1
+     - 09 clock tree
+     - -0.028
+     - -0.03
+     - +0.078
+     - n/a
+     - n/a
+     - 53.5%
+   * - `02 <02_global_route_ideal.rst>`_
+     - ``flow/global_route.tcl``, Metal5 adjustment 0.15, clocks left ideal
+     - 10 global route (discarded)
+     - -0.188
+     - -1.82
+     - -0.383
+     - 0
+     - n/a
+     - 53.9%
+   * - `03 <03_global_route_overflow.rst>`_
+     - as 02, propagated clocks
+     - 10 global route (failed, GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - 53.5%
+   * - `04 <04_global_route.rst>`_
+     - ``make global-route``, Metal5 adjustment 0.10, 100 congestion iterations
+     - 10 global route
+     - -0.343
+     - -2.15
+     - +0.107 (fast -0.012)
+     - 0
+     - n/a
+     - 53.7%
+   * - `05 <05_detail_route.rst>`_
+     - ``make route gds``, 8 threads, fill cells without decap
+     - 12 final and GDS
+     - +0.997 (flow extraction)
+     - 0
+     - -0.338
+     - 0
+     - 0
+     - 53.7%
+   * - `06 <06_signoff_final.rst>`_
+     - ``signoff run`` on 12_final
+     - sign-off
+     - -1.257
+     - -117.6
+     - -0.008 (shift -0.413)
+     - n/a
+     - 0 router markers
+     - 53.7%
+   * - `07 <07_eco.rst>`_
+     - ``flow/eco.tcl`` on 12_final with sign-off's parasitics
+     - 13 ECO and GDS
+     - +0.004 (flow extraction)
+     - 0
+     - +0.170
+     - 0
+     - 0
+     - 53.8%
+   * - `08 <08_signoff_eco.rst>`_
+     - ``signoff run --only timing,layout,crossings`` on 13_eco
+     - sign-off
+     - -1.197
+     - -11.2
+     - met (shift met)
+     - n/a
+     - 0 router markers
+     - 53.8%
+   * - `09 <09_eco_second_round.rst>`_
+     - ``flow/eco.tcl`` on 13_eco with run 08's parasitics, then ``signoff --only timing,layout,crossings``
+     - 14 ECO and sign-off
+     - -0.142
+     - -0.27
+     - met
+     - 0
+     - 0 router markers
+     - 53.9%
+
+All runs used the netlist and RTL as synthesized at 14:39. The RTL
+changed afterwards, and synthesis now keeps bus ports, so the databases listed
+here are older than the flow that is committed with them.
