@@ -43,7 +43,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # (write data from the input column, sum inputs toward the output column, configuration and BIST
 # distribution) cross there. A pair of 2 um straps with its spacing takes about 15 tracks, so at
 # a 30 um pitch about 80% of the 523 tracks over a delay line stay free.
-define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -voltage_domains CORE
+# The straps stay inside the macro, and the halo keeps the core grid's rails and stacks out of its
+# keep-out. Straps carried over the edge put their TopVia1 arrays onto the core stacks beside the
+# macro, and the two arrays' cuts broke TV1.a and TV1.b.
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+    -halo [list $side_halo $side_halo $side_halo $side_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -spacing $sram_strap_width \
     -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -54,37 +58,58 @@ pdngen
 # Metal5 straps across the width, between the macros. pdngen counts any rail near a Metal5 strap as
 # cut off from its TopMetal1 via stacks (PDN-0179), so these are drawn here. Each strap lies right
 # over a rail of its own net, VDD and VSS two rails apart, and joins the stacks that rise from it.
+# A strap stops at the macro's keep-out, clear of the SRAM grid's own straps. Over the mixer
+# cluster, from the delay lines' keep-out to the middle tap pair, a second strap stands halfway
+# between, since the cluster's current flows east and west there to the tap stripes. Farther east
+# the lanes' nets squeeze between the scenario tables on Metal3 and Metal5, and straps run on to
+# the tables left 68 gcells in overflow there (run 11).
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set macros {}
+set core_middle [expr {($core_x + $core_right) / 2.0 * $dbu}]
+set gap_left [expr {$core_x * $dbu}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros $box
+    if {[$box xMax] < $core_middle} { set gap_left [expr {max($gap_left, [$box xMax])}] }
 }
 proc micron {value} { return [expr {round($value * $::dbu)}] }
+set gap_left [expr {$gap_left + [micron $side_halo]}]
+set gap_right [expr {round($core_middle) + [micron $pair_width]}]
+
+proc draw_strap {net centre left right} {
+    set bottom [micron [expr {$centre - $::core_strap_width / 2.0}]]
+    set top [micron [expr {$centre + $::core_strap_width / 2.0}]]
+    set cuts {}
+    foreach box $::macros {
+        if {[$box yMax] + [micron $::side_halo] < $bottom || [$box yMin] - [micron $::side_halo] > $top} continue
+        lappend cuts [list [expr {[$box xMin] - [micron $::side_halo]}] [expr {[$box xMax] + [micron $::side_halo]}]]
+    }
+    set wire [odb::dbSWire_create [$::block findNet $net] ROUTED]
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_left cut_right
+        if {$cut_left > $left} { odb::dbSBox_create $wire $::metal5 $left $bottom [expr {min($cut_left, $right)}] $top STRIPE }
+        set left [expr {max($left, $cut_right)}]
+    }
+    if {$left < $right} { odb::dbSBox_create $wire $::metal5 $left $bottom $right $top STRIPE }
+}
+
 set vdd_rail [expr {$core_y + $row_height}]
 set strap_count 0
+set gap_strap_count 0
 for {set rail [expr {$vdd_rail + $core_strap_pitch / 2.0}]} {$rail + $row_height < $core_top} \
         {set rail [expr {$rail + $core_strap_pitch}]} {
     foreach net {VDD VSS} centre [list $rail [expr {$rail + $row_height}]] {
-        set bottom [micron [expr {$centre - $core_strap_width / 2.0}]]
-        set top [micron [expr {$centre + $core_strap_width / 2.0}]]
-        set cuts {}
-        foreach box $macros {
-            if {[$box yMax] + [micron 1] < $bottom || [$box yMin] - [micron 1] > $top} continue
-            lappend cuts [list [expr {[$box xMin] - [micron 1]}] [expr {[$box xMax] + [micron 1]}]]
-        }
-        set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-        set left [micron $core_x]
-        foreach cut [lsort -integer -index 0 $cuts] {
-            lassign $cut cut_left cut_right
-            if {$cut_left > $left} { odb::dbSBox_create $wire $metal5 $left $bottom $cut_left $top STRIPE }
-            set left [expr {max($left, $cut_right)}]
-        }
-        if {$left < [micron $core_right]} {
-            odb::dbSBox_create $wire $metal5 $left $bottom [micron $core_right] $top STRIPE
-        }
+        draw_strap $net $centre [micron $core_x] [micron $core_right]
         incr strap_count
+        set between [expr {$centre + $core_strap_pitch / 2.0}]
+        if {$between + $row_height < $core_top} {
+            draw_strap $net $between $gap_left $gap_right
+            incr gap_strap_count
+        }
     }
 }
+puts "Metal5 straps over the gap: $gap_strap_count"
 puts "Metal5 straps across the width: $strap_count"
 
 # Block supply pins: the five tap stripe pairs, full core height

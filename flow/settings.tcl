@@ -23,7 +23,9 @@ set core_height 1651.86
 set core_margin_x 10.08
 set core_margin_y 11.34
 set south_strip 41.58
-set west_column 120.0
+# The delay lines end west of the second tap stripe pair, so that the pair stands over the mixer
+# cluster's rows and feeds them directly.
+set west_column 84.0
 set east_column 120.0
 set pin_edge_halo 40.0
 set side_halo 10.0
