@@ -8,25 +8,8 @@ set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "13_eco
 load_stage $input
 set block [ord::get_db_block]
 
-# Sign-off's parasitics of the input, copied from its run, else the platform's extraction. The two
-# disagreed by over 2 ns of setup slack on 12_final (run 06), so the first is preferred.
-# The folder keeps the hash of the database they were extracted from, so that stale files are
-# never read.
-set signoff_parasitics $flow_out/${input}_spef
-set spef_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
-set spef_source ""
-if {[file exists $signoff_parasitics/$input.odb.sha256]} {
-    set spef_source [string trim [exec cat $signoff_parasitics/$input.odb.sha256]]
-}
-if {$spef_source eq [lindex [exec sha256sum [stage_path $input]] 0]} {
-    dict for {corner name} $spef_corners {
-        read_spef -corner $corner $signoff_parasitics/$name.spef
-    }
-    puts "ECO: parasitics from $signoff_parasitics"
-} else {
-    extract_routed_parasitics
-    puts "ECO: parasitics from the platform's extraction"
-}
+# Extracted parasitics, read back per corner as sign-off reads them
+extract_routed_parasitics
 
 proc electrical_violations {} {
     set report $::flow_out/reports/${::output}_electrical_before.txt

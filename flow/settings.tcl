@@ -51,6 +51,8 @@ set highest_signal_layer Metal5
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
+# Extracted capacitance at each corner, maximum RC at slow and minimum at fast
+set rc_corner_scale {slow 1.12 typical 1.0 fast 0.88}
 set route_threads 8
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 

@@ -69,10 +69,22 @@ proc read_flow_constraints {} {
     source $::platform/setRC.tcl
 }
 
-# Parasitics of the routed design, from the platform's extraction rules
+# Parasitics of the routed design, from the platform's extraction rules. The timer goes on with
+# the last estimate, or with no wires at all, until the extraction is read back as SPEF, so each
+# corner reads its own copy, with the capacitance scaled to that corner's RC as sign-off does.
 proc extract_routed_parasitics {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    file mkdir $::flow_out/scratch
+    set spef $::flow_out/scratch/extracted_[pid].spef
+    write_spef $spef
+    foreach corner [dict keys $::corners] {
+        set scale [dict get $::rc_corner_scale $corner]
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
+        read_spef -corner $corner $spef.$corner
+        file delete $spef.$corner
+    }
+    file delete $spef
 }
 
 # Stage summary: slack at each corner, area and utilization
