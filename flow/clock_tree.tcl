@@ -69,6 +69,53 @@ proc distance {iterm x y} {
     return [expr {(abs($ix - $x) + abs($iy - $y)) / double($::dbu)}]
 }
 
+# Gated branches
+# Each channel's clock gate starts a subtree of its own, which the tree builder doesn't balance
+# against the free leaves, so the gated registers arrived about 0.35 ns early (run 11). Buffers
+# ahead of each gate's clock input move its leaves up to the free leaves' mean arrival.
+proc branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf* [$master getName]]} {
+            set output [[$iterm getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend sinks {*}[branch_sinks [$output getNet]] }
+        } elseif {[$master isSequential] && [$master getName] ne $::clock_gate_cell} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms { set total [expr {$total + [arrival $iterm]}] }
+    return [expr {$total / [llength $iterms]}]
+}
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} { lappend clock_gates $inst }
+}
+set free_sinks [branch_sinks [$block findNet clk]]
+set free_mean [mean_arrival $free_sinks]
+set gate_buffers 0
+foreach gate $clock_gates {
+    set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
+    while {[mean_arrival $sinks] < $free_mean - $clock_gate_step / 2.0 && $gate_buffers < 10 * [llength $clock_gates]} {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $clock_gate_buffer -load_pins [pin_name [$gate findITerm CLK]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_gate_delay_$gate_buffers -net_name clock_gate_delay_net
+        incr gate_buffers
+        estimate_parasitics -placement
+    }
+    puts [format "%-50s %4d leaves at %.3f ns, free leaves %.3f ns" [$gate getName] [llength $sinks] \
+        [mean_arrival $sinks] $free_mean]
+}
+puts "buffers ahead of the clock gates: $gate_buffers"
+
 # One buffer for each SRAM, below its pin edge, on the tree net whose arrival plus the buffer's
 # own delay comes closest to the target. Each micron of distance counts as a picosecond.
 set ::db [ord::get_db]

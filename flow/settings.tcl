@@ -75,6 +75,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set sram_clock_lead 0.5
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_buffer sg13g2_buf_2
+set clock_gate_step 0.12
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_delay 0.15
 set hold_margin 0.1
