@@ -22,6 +22,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/10_global_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# A second round on the routed repair. The first judges its new and resized nets on placement
+# estimates, and once routed some of them came out long and unbuffered (run 11: a 0.31 pF net of
+# the register file's write decode, at 4 ns of slew).
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/10_global_route_congestion_second.rpt
+estimate_parasitics -global_routing
+report_stage 10_global_route_second_round
+
 # Antennas, diodes placed by the repair itself
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose

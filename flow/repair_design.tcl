@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 06_scan_chains
 
+# A buffer at every switching port, which sign-off asks for. Added here, the buffers are placed,
+# repaired and routed with the rest; left to the ECO they were 126 new cells on routed wires.
+buffer_ports -inputs -outputs
+
 # The SRAM inputs allow only 0.6 ns of slew, so repair aims 10% below every limit
 estimate_parasitics -placement
 repair_design -slew_margin 10
