@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Static IR drop from the tap points at 1.25 times the virus power, and drop maps of the virus and chirp workload
+# Static IR drop at 1.25 times the virus power, fed as sign-off feeds it, and drop maps of the virus and chirp workload
 import argparse
 import csv
 import os
@@ -12,6 +12,7 @@ import netsim  # noqa: E402
 
 SCOPE = "power_dump_tb/tb/dut"
 SUPPLY_V = 1.2
+TAPS = 5
 
 
 def worst_drop(path, net):
@@ -25,7 +26,7 @@ def worst_drop(path, net):
     return max(drop for _, _, drop in points), points
 
 
-def draw_map(path, title, rails, core, macros, sources, scale):
+def draw_map(path, title, rails, core, macros, sources, pins, scale):
     import matplotlib
     matplotlib.use("Agg")
     import matplotlib.pyplot as plt
@@ -51,7 +52,12 @@ def draw_map(path, title, rails, core, macros, sources, scale):
         for x1, y1, x2, y2 in macros:
             axis.add_patch(Rectangle((x1, y1), x2 - x1, y2 - y1, fill=False, edgecolor="cyan", linewidth=1.0))
         feeds = [(x, y) for rail, x, y in sources if rail == net]
-        axis.plot([x for x, _ in feeds], [y for _, y in feeds], "c^", markersize=9, label="tap points")
+        if feeds:
+            axis.plot([x for x, _ in feeds], [y for _, y in feeds], "c^", markersize=9, label="tap points")
+        else:
+            for index, (_, _, x1, y1, x2, y2) in enumerate(pin for pin in pins if pin[0] == net):
+                axis.add_patch(Rectangle((x1, y1), x2 - x1, y2 - y1, fill=False, edgecolor="lime", linewidth=1.0,
+                                         label="supply pins" if index == 0 else None))
         axis.set_title(f"{net}: {title}")
         axis.set_xlabel("x (um)")
         axis.set_ylabel("y (um)")
@@ -62,9 +68,9 @@ def draw_map(path, title, rails, core, macros, sources, scale):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Static drop at 1.25 times the virus power, from the tap points")
+    parser = argparse.ArgumentParser(description="Static drop at 1.25 times the virus power")
     parser.add_argument("database", nargs="?", default=netsim.newest_database())
-    parser.add_argument("--config", default="signoff/drfm.toml", help="configuration with the [power] sources")
+    parser.add_argument("--config", default="signoff/drfm.toml", help="sign-off configuration; its [power] sources, if any, replace the block pins as feeds")
     parser.add_argument("--limit-mv", type=float, default=24.0,
                         help="drop limit at the scaled power (2%% of 1.2 V); a wrong limit is a bad input")
     parser.add_argument("--scale", type=float, default=1.25, help="power multiple that the limit applies to")
@@ -82,15 +88,17 @@ def main():
             tally.finish()
     with open(args.config, "rb") as handle:
         config = tomllib.load(handle)
+    # Feeds: the configuration's [power] sources if it gives any, else each rail's block pins
     sources = []
     for net, points in config.get("power", {}).get("sources", {}).items():
         for layer, x, y in points:
             sources.append((net, layer, float(x), float(y)))
-    counts = {net: sum(1 for rail, *_ in sources if rail == net) for net in ("VDD", "VSS")}
-    if not tally.item(counts == {"VDD": 5, "VSS": 5} and all(layer == "TopMetal1" for _, layer, _, _ in sources),
-                      "sources", f"{counts['VDD']} VDD and {counts['VSS']} VSS tap points on "
-                      + ",".join(sorted({layer for _, layer, _, _ in sources})) + f" from {args.config}"):
-        tally.finish()
+    if sources:
+        counts = {net: sum(1 for rail, *_ in sources if rail == net) for net in ("VDD", "VSS")}
+        if not tally.item(counts == {"VDD": TAPS, "VSS": TAPS} and all(layer == "TopMetal1" for _, layer, _, _ in sources),
+                          "sources", f"{counts['VDD']} VDD and {counts['VSS']} VSS tap points on "
+                          + ",".join(sorted({layer for _, layer, _, _ in sources})) + f" from {args.config}"):
+            tally.finish()
     spef, error = netsim.parasitics(args.database, args.spef)
     if error:
         tally.item(False, "parasitics", error)
@@ -127,11 +135,19 @@ def main():
         if code != 0 or "Total" not in rows or not all(os.path.exists(path) for path in files.values()):
             tally.item(False, f"drop {run_name}", f"OpenROAD exit {code}, power or voltage file missing, see {report}")
             continue
+        pins = [(net, layer, float(x1), float(y1), float(x2), float(y2)) for net, layer, x1, y1, x2, y2 in
+                re.findall(r"^IR pin (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)]
+        if not sources:
+            counts = {net: sum(1 for pin in pins if pin[0] == net and pin[1] == "TopMetal1") for net in ("VDD", "VSS")}
+            if not tally.item(counts == {"VDD": TAPS, "VSS": TAPS} and len(pins) == 2 * TAPS, f"pins {run_name}",
+                              f"fed over {counts['VDD']} VDD and {counts['VSS']} VSS TopMetal1 pins of "
+                              f"{len(pins)} supply pins in all"):
+                continue
         power_mw = rows["Total"][3] * 1e3
         drops[run_name] = {"power_mw": power_mw}
         for net, path in files.items():
             drops[run_name][net] = worst_drop(path, net)
-        layout = {"core": [float(v) for v in re.search(r"^IR core (.*)$", text, re.M).group(1).split()],
+        layout = {"pins": pins, "core": [float(v) for v in re.search(r"^IR core (.*)$", text, re.M).group(1).split()],
                   "macros": [[float(v) for v in line.split()] for line in re.findall(r"^IR macro (.*)$", text, re.M)]}
         print(f"note: {run_name} at {power_mw:.2f} mW, worst VDD drop {drops[run_name]['VDD'][0] * 1e3:.2f} mV, "
               f"VSS bounce {drops[run_name]['VSS'][0] * 1e3:.2f} mV ({seconds:.0f} s)", flush=True)
@@ -162,7 +178,7 @@ def main():
         try:
             draw_map(path, f"static drop, {run_name} run at {drops[run_name]['power_mw']:.1f} mW, typical corner",
                      {net: drops[run_name][net][1] for net in ("VDD", "VSS")}, layout["core"], layout["macros"],
-                     [(net, x, y) for net, _, x, y in sources], 1.0)
+                     [(net, x, y) for net, _, x, y in sources], layout["pins"], 1.0)
             tally.item(os.path.exists(path), f"map {run_name}", path)
         except ImportError as error:
             tally.item(False, f"map {run_name}", f"{error}; install scripts/requirements.txt")

@@ -2,10 +2,18 @@
 include = "signoff/drfm.limits.toml"
 design = "design.json"
 
+# Flat block of 4.5 mm2 and about 84,000 placed cells: every tool gets twice its time
+patience = 2
+
+# A run on another build folder or stage: -D flow=build/release -D stage=12_final
+[vars]
+flow = "build/flow"
+stage = "14_eco"
+
 [files]
-synth = "build/flow/01_synth.v"
-odb = "build/flow/13_eco.odb"
-gds = "build/flow/13_eco.gds"
+synth = "$flow/01_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -21,13 +29,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Supply enters where the chip's TopMetal2 straps cross the block's TopMetal1 tap stripes, at
-# x = 10.08 + (2k+1) x 2640 / 10 um (VSS 16 um east of VDD) and half the core height.
-[power]
-sources.VDD = [["TopMetal1", 274.08, 837.27], ["TopMetal1", 802.08, 837.27], ["TopMetal1", 1330.08, 837.27],
-               ["TopMetal1", 1858.08, 837.27], ["TopMetal1", 2386.08, 837.27]]
-sources.VSS = [["TopMetal1", 290.08, 837.27], ["TopMetal1", 818.08, 837.27], ["TopMetal1", 1346.08, 837.27],
-               ["TopMetal1", 1874.08, 837.27], ["TopMetal1", 2402.08, 837.27]]
+# Each rail is fed over its block pins, the five full-height TopMetal1 tap stripes that the chip's
+# TopMetal2 straps cover, so no sources are given.
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -63,3 +66,8 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test mode hands both reset ports to the logic past the synchronizers"
+
+# The kit's extra DRC rules are left out, as a release run of a block over 10,000 cells leaves
+# them out. On this die they ran past 80 minutes without finishing (run 06).
+[decks]
+extra_rules = false

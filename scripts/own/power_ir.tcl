@@ -36,7 +36,8 @@ if {[string match *.saif $activity]} {
 report_activity_annotation
 report_power -digits 6
 
-# Static drop, fed only at the given points: each rail's pins become small squares there
+# Static drop. Each rail is fed over its block pins, the full-height TopMetal1 tap stripes under the
+# chip's TopMetal2 straps; given points replace the pins by small squares there.
 if {![info exists ::env(IR_DIR)] || $::env(IR_DIR) eq ""} { exit }
 set size [expr {int($::env(IR_PIN_UM) * [$block getDbUnitsPerMicron])}]
 foreach {net_name layer_name x y} $::env(IR_SOURCES) {
@@ -55,8 +56,18 @@ foreach {net_name layer_name x y} $::env(IR_SOURCES) {
     $bpin setPlacementStatus FIRM
     puts "IR source $net_name $layer_name $x $y"
 }
-foreach net_name [lsort [array names cleared]] {
-    if {[[$block findNet $net_name] getSigType] eq "POWER"} {
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts [format "IR pin %s %s %.3f %.3f %.3f %.3f" $net_name [[$box getTechLayer] getName] \
+                    [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}] \
+                    [expr {[$box xMax] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMax] / double([$block getDbUnitsPerMicron])}]]
+            }
+        }
+    }
+    if {[$net getSigType] eq "POWER"} {
         set_pdnsim_net_voltage -net $net_name -voltage $::env(IR_VOLTS)
     }
     analyze_power_grid -net $net_name -voltage_file $::env(IR_DIR)/$net_name.voltage.csv
