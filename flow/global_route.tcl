@@ -7,6 +7,11 @@ load_stage 09_clock_tree
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Metal3 keeps 40% in reserve rather than 50%. Global route ended one or two horizontal tracks
+# short in 47 gcells at the scenario tables' west corners (x = 1,713 to 1,757 um, lanes 1 and 2),
+# where the TopMetal1 stripe pair at x = 1,726 and 1,742 um drops a via stack onto every rail and
+# halves the horizontal capacity in the band that all the lane's east-west traffic passes (run 12).
+set_global_routing_layer_adjustment Metal3 0.4
 
 # The overflow left after the default 50 iterations sat in one gcell on Metal5 (run 03)
 global_route -verbose -congestion_iterations 100 -congestion_report_file $flow_out/reports/10_global_route_congestion.rpt
