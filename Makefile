@@ -78,8 +78,8 @@ gds: final
 # Scripted ECO on the routed database, and its GDS
 # The second round repairs what the first one's own routing left, on its extracted parasitics
 eco: gds
-	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
-	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(OPENROAD) flow/eco.tcl)
 	$(call stage,14_gds,$(FLOW_OUT)/14_eco.def $(STREAM),$(FLOW_OUT)/14_eco.gds,sh $(STREAM) $(FLOW_OUT)/14_eco.def $(FLOW_OUT)/14_eco.gds)
 	$(call stage,14_picture,$(FLOW_OUT)/14_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/14_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
 

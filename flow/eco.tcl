@@ -8,8 +8,20 @@ set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "13_eco
 load_stage $input
 set block [ord::get_db_block]
 
-# Extracted parasitics, read back per corner as sign-off reads them
-extract_routed_parasitics
+# Extracted parasitics, read back per corner as sign-off reads them. The extraction runs in a
+# session of its own: run here, extract_parasitics reorders the database's wires, and the router
+# then read non-orthogonal segments at the port pins (DRT-1010) and routed every net a second time
+# over the old wires (580,955 markers in its first iteration; run 12).
+file mkdir $flow_out/scratch
+set spef $flow_out/scratch/${output}_input.spef
+exec env EXTRACT_STAGE=$input EXTRACT_SPEF=$spef openroad -exit -no_init -threads 8 \
+    [file join [file dirname [info script]] extract.tcl] > $flow_out/logs/${output}_extract.log 2>@1
+foreach corner [dict keys $corners] {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $rc_corner_scale $corner] PF/" $spef > $spef.$corner
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
+}
+file delete $spef
 
 proc electrical_violations {} {
     set report $::flow_out/reports/${::output}_electrical_before.txt
@@ -132,14 +144,29 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$antennas && !$por
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
+    # Port nets too: the router stopped on their old wires with DRT-1010 (a non-orthogonal segment
+    # from the pin into the first row, on cfg_out_data[2], scan_out[0] and dac_i[7]; run 12).
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "ECO: [dict size $touched] nets to route again"
     global_route -end_incremental
 
+    # Should the router still stop on a wire that it can't read, every signal wire goes and the
+    # whole block is routed again on the guides, with the placement unchanged
     set_thread_count $route_threads
-    detailed_route -output_drc $flow_out/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[catch {detailed_route -output_drc $flow_out/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+        puts "ECO: detailed route stopped ($error), every signal net is routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route -output_drc $flow_out/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+    }
 
     # Rerouted long nets break the antenna rules again: 15 nets before the first ECO route and 56
     # after it (run 07)
