@@ -23,6 +23,51 @@ foreach corner [dict keys $corners] {
 }
 file delete $spef
 
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+
+# Drivers of the nets with a pin over its capacitance or slew limit, at any corner
+proc violating_drivers {} {
+    set drivers {}
+    set report $::flow_out/scratch/violators_[pid].txt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set text [exec cat $report]
+    file delete $report
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} continue
+        set pin [get_pins -quiet [list $name]]
+        if {$pin eq ""} { set pin [get_pins -quiet [list [string map {[ \\[ ] \\]} $name]]] }
+        if {$pin eq ""} { puts "ECO: no pin $name"; continue }
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        foreach driver $pin { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+    }
+    return [dict keys $drivers]
+}
+
+proc size_up_violating_drivers {} {
+    set total 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set count 0
+        foreach name [violating_drivers] {
+            set cell [get_cells [list $name]]
+            if {![regexp {^(sg13g2_\w+?)_(\d+)$} [get_property $cell ref_name] -> base size]} continue
+            set larger {}
+            foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+                if {[regexp "^${base}_(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size} { lappend larger $other }
+            }
+            if {![llength $larger]} continue
+            set next [lindex [lsort -integer $larger] 0]
+            replace_cell $cell [lindex [get_lib_cells */${base}_$next] 0]
+            incr count
+        }
+        puts "ECO: sizing pass $pass, $count drivers one size up"
+        incr total $count
+        if {!$count} break
+    }
+    return $total
+}
+
 proc electrical_violations {} {
     set report $::flow_out/reports/${::output}_electrical_before.txt
     report_check_types -max_slew -max_capacitance -violators > $report
@@ -93,8 +138,18 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$antennas && !$por
         buffer_ports -inputs -outputs
     }
 
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -skip_last_gasp
+    if {$sizing_only} {
+        # Sizing only (ECO_SIZING_ONLY=1). The repair judges a net that it adds with no wire, since
+        # the extraction is the only parasitics loaded (EST-0027), so its new buffers came out of
+        # routing with loads of up to 446 fF on a buf_1 (run 12). Sizing a driver keeps its net's
+        # wire, so the extracted load stays true: each driver of a net over its capacitance or slew
+        # limit goes up one size a pass, and the timing repair may only size and swap pins.
+        size_up_violating_drivers
+        repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    } else {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -skip_last_gasp
+    }
     repair_timing -hold -hold_margin $hold_margin
 
     # Antenna diodes beside each pin that sign-off's rule check flagged

@@ -1,11 +1,11 @@
 # Hand-off views of the ECO'd block: abstract, netlist, parasitics per corner, constraints, GDS
 source [file join [file dirname [info script]] setup.tcl]
 set views build/views
-read_db [stage_path 14_eco]
+read_db [stage_path 15_eco]
 
 write_abstract_lef -bloat_occupied_layers $views/drfm.lef
 write_verilog $views/drfm.v
-file copy -force $flow_out/14_eco.gds $views/drfm.gds
+file copy -force $flow_out/15_eco.gds $views/drfm.gds
 foreach sdc [glob constraints/*.sdc] {
     file copy -force $sdc $views/[file tail $sdc]
 }

@@ -152,7 +152,7 @@ def verilator_build(top, sources, folder, timeout=3600, extra=()):
 
 def newest_database():
     """The final database once it exists, else the placed one."""
-    for name in ("14_eco.odb", "13_eco.odb", "12_final.odb", "08_detail_place.odb"):
+    for name in ("15_eco.odb", "14_eco.odb", "13_eco.odb", "12_final.odb", "08_detail_place.odb"):
         path = os.path.join("build", "flow", name)
         if os.path.exists(path):
             return path
