@@ -100,7 +100,35 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 router markers
      - 53.9%
+   * - `10 <10_power_ir.rst>`_
+     - ``make ir-report`` on run 07's 13_eco, fed at five points per rail
+     - own power and IR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.8%
+   * - `11 <11_rebuild_and_correlation.rst>`_
+     - ``make FLOW_OUT=build/release eco`` from empty, then sign-off timing on 12_final
+     - 13 ECO, failed
+     - -2.244
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 53.8%
+   * - `12 <12_rebuild_eco_signoff.rst>`_
+     - ``make eco`` from empty with run 11's fixes, Metal3 reserve 0.4, three ECO rounds, whole
+       ``signoff run`` on 14_eco and on 15_eco
+     - sign-off
+     - +0.083
+     - 0
+     - +0.088 (shift, fast)
+     - 0
+     - 0 (main deck)
+     - 54.1%
 
-All runs used the netlist and RTL as synthesized at 14:39. The RTL
-changed afterwards, and synthesis now keeps bus ports, so the databases listed
-here are older than the flow that is committed with them.
+Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
+afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
+committed with them. Runs 11 and 12 start from the frozen RTL.

@@ -6,29 +6,35 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench and constraints are complete, and the layout runs from the sources to a routed, filled and ECO'd GDS, but the last sign-off run still fails setup, slew, capacitance, clock slew, DRC and IR drop. Every open item stands in `signoff/pending` with its figure. RTL freeze is declared at this commit: later RTL changes need a reason from a report, a review or a failing test.
+The block is **not signed off**. The last whole `signoff run` (run 12 in `runs/`, on `15_eco`, built from an empty folder from the sources of commit b4f781d; later commits change only documents, records and pending rows) ends SIGNOFF OPEN (28 passed; open: clocks, electrical): setup and hold are met in both modes at every corner, DRC, LVS, antenna, power and IR pass, and three items stay open in `signoff/pending` with their figures: 7 slew and 18 capacitance pins over their limits at slow, and 4 register clock pins at 292 ps of slew against 150 at typical. The project's own IR script fails on VSS (below), a fourth open row. RTL freeze is declared: later RTL changes need a reason from a report, a review or a failing test.
 
-The bench, coverage and mutant figures below come from this commit. The layout figures come from runs 06 to 10 in `runs/`, on a netlist synthesized from the RTL of commit 5b88162 before its last change to `drfm_channel.sv`, so the RTL has two small changes since (the lane copy of `RUN` and the BIST-start read of `CHANNEL_STATE`) that the layout does not carry yet.
+What is left out or not judged: the kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells, as at a release; on this die they ran past 80 minutes in run 06), current density and the drop at the slow corner are not judged, and the SRAMs have a typical Liberty view only, so their power is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, core | 120 MHz at slow (1.08 V, 125 C) | setup -1.197 ns on 23 endpoints after one ECO round, -0.142 ns on 3 after two | sign-off, runs 08 and 09 |
-| clock, configuration | 60 MHz | met | sign-off, run 08 |
-| hold, both modes, slow and fast | met | met | sign-off, run 08 |
-| throughput | 120 MS/s | 120.0 MS/s | bench `test=workload` |
-| latency at smallest coarse delay | at most 17 cycles | 16 cycles, equal over four power-ups | bench `test=latency` |
-| bench runs | all pass | 11 of 11 | `signoff run --only bench` |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | pass, 2 survivors (BIST fail bits) | sign-off mutants |
-| cells | planned 32,000, at most 64,000 | 66,806 without buffers and ties (1.04 times the limit's setting, within the 1.5 times allowed for synthesis) | `build/flow/reports/synth_cells.txt` |
-| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 53.8% | runs 07, floorplan check |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 2.34% on VDD at 151.5 mW (estimate, own script) | run 10 |
-| virus draws the most | virus above workload and BIST | 151.5 mW, 143.3 mW, 70.2 mW | run 10 |
-| DRC, LVS | clean | LVS pass; DRC 476 markers (TopVia1 and Metal5 where the core and SRAM grids overlap) | run 06 |
-| scan | nine chains, flushed | 9 chains, 5,611 flops, every chain flushed | `scripts/scan_shift.py` on 13_eco |
-| no unknown output after reset | none | none in 400 cycles | `scripts/reset_x_check.py` on 13_eco |
+| clock, core | 120 MHz at slow (1.08 V, 125 C) | met: setup slack +0.083 ns in func at slow | sign-off, run 12 |
+| clock, configuration | 60 MHz | met | sign-off, run 12 |
+| hold, both modes, every corner | met | met, +0.088 ns worst | sign-off, run 12 |
+| slew and capacitance | Liberty's and the SRAMs' limits | 7 slew and 18 capacitance pins over at slow, 9 and 4 capacitance pins at typical and fast (open) | sign-off, run 12 |
+| clock slew | 150 ps at typical | 292 ps on 4 of 5,616 register clock pins (open) | sign-off, run 12 |
+| throughput | 120 MS/s | 120.0 MS/s | bench `test=workload`, sign-off run 12 |
+| latency at smallest coarse delay | at most 17 cycles | 16 cycles | bench `test=latency`, sign-off run 12 |
+| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists passes | sign-off bench and gatesim, run 12 |
+| coverage | 90% lines and branches | 99.7% lines (641 of 643), 99.6% branches (273 of 274) | sign-off coverage, run 12 |
+| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | sign-off mutants, run 12 |
+| cells | planned 32,000, at most 1.5 times the limit's setting | 67,326 logic cells (70,968 synthesized with buffers and ties), 84,361 placed | sign-off size and placement, run 12 |
+| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.1% | sign-off placement, run 12 |
+| power, virus | the workload with the most power | 148.7 mW at the typical corner | sign-off power, run 12 |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.33% (3.97 mV), fed over the five TopMetal1 pin stripes per rail | sign-off ir, run 12 |
+| virus draws the most | virus above the chirp workload and BIST | virus 152.4 mW, chirp workload 144.1 mW, BIST 71.3 mW | `scripts/power_compare.py` on 15_eco, run 12 |
+| own IR at 1.25 times virus power | 2% (24 mV) | VDD 11.2 mV (pass); VSS 32.5 mV, fails (open, see below) | `scripts/ir_report.py` on 15_eco, run 12 |
+| DRC, LVS | clean | DRC 0 markers in the main deck, LVS pass | sign-off, run 12 |
+| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed | `scripts/scan_shift.py` on 15_eco |
+| no unknown output after reset | none | none, on all five control and data output groups | `scripts/reset_x_check.py` on 15_eco |
 
-This is a flat block, so there is one level and no flat-timing script.
+The project's own IR script (`scripts/ir_report.py`, OpenROAD's static analysis fed over the same pins) fails on VSS: 25.98 mV at 152.37 mW of virus power, 32.48 mV at 1.25 times against 24 mV, while sign-off's ir check reads 0.33% (3.97 mV) on the worst net. The two disagree by a factor of six on VSS and of two on VDD (8.93 mV), and the cause of that gap is not found. The own map (`runs/ir_virus.png`) puts the VSS hot spots at the west edge of each scenario table, over the table's height: the core grid's VSS tap stripe at x = 1,742 um lies inside the table's 10 um halo, which keeps it out of the rows beside the table, so their VSS rails are fed from the stripe 132 um farther west, while the VDD stripe at x = 1,726 um stays. This is listed as an open own item in `signoff/pending`; the grid fix (tap stripes clear of every macro halo) needs a new layout.
+
+This is a flat block, so there is one level and no flat-timing script. IR drop is taken from the block's supply pins, the five full-height TopMetal1 tap stripes of each rail that the chip's TopMetal2 straps cover, as the specification describes.
 
 ## Documents
 
@@ -48,7 +54,7 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check (`scripts/check_floorplan.tcl`). It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO and the hand-off views, then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush, four-state reset check, power of three workloads and IR drop with maps, which need matplotlib from `scripts/requirements.txt`). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (two repair rounds and a third that only sizes drivers) and the hand-off views, then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush, four-state reset check, power of three workloads and IR drop with maps, which need matplotlib from `scripts/requirements.txt`; on 15_eco the IR script fails on VSS, as listed above). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
 
 ## Tools
 
