@@ -173,6 +173,21 @@ Own scripts on 15_eco
     FAIL VSS virus      25.98 mV (2.17%) at 152.37 mW, 32.48 mV (2.71%) at 1.25 times, limit 24 mV
     ir report: 6 passed, 1 failed
 
+``make clock-report`` (``scripts/clock_report.tcl``, one corner a session, on the extraction)::
+
+    FIGURE skew slow clk: 1.027 ns over 5255 register clock pins (arrival 2.593 to 3.620 ns, mean 3.039, extracted)
+    FAIL sram_offset slow g_channel[0].u_channel.u_delay_ram.u_macro: -0.702 ns (window -0.7 to -0.3)
+    FAIL sram_offset slow g_channel[0].u_channel.u_table_ram.u_macro: -0.025 ns (window -0.7 to -0.3)
+    FAIL sram_offset slow g_channel[3].u_channel.u_delay_ram.u_macro: -0.768 ns (window -0.7 to -0.3)
+    PASS sram_offset slow g_channel[3].u_channel.u_table_ram.u_macro: -0.454 ns (window -0.7 to -0.3)
+    FIGURE skew fast clk: 0.584 ns over 5255 register clock pins (arrival 1.149 to 1.733 ns, mean 1.336, extracted)
+    clock report: failed
+
+Six of the ten SRAM offsets lie outside the window at slow (delay lines of channels 0, 1 and 3,
+tables of channels 0, 1 and 4), against every one inside at placement in run 11's trials. The tree's
+register arrivals spread over 1.03 ns at slow, so the mean that the offsets are measured from
+moved. Setup and hold still pass at every corner; this stays an open row.
+
 The own drop analysis and sign-off's disagree: 0.33% against 2.17% on VSS and 0.74% on VDD, on
 the same layout and pins. The cause of the gap is not found. The own VSS map
 (``ir_virus.png`` beside this record) puts the hot spots at the west edge of each scenario table

@@ -6,7 +6,7 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-The block is **not signed off**. The last whole `signoff run` (run 12 in `runs/`, on `15_eco`, built from an empty folder from the sources of commit b4f781d; later commits change only documents, records and pending rows) ends SIGNOFF OPEN (28 passed; open: clocks, electrical): setup and hold are met in both modes at every corner, DRC, LVS, antenna, power and IR pass, and three items stay open in `signoff/pending` with their figures: 7 slew and 18 capacitance pins over their limits at slow, and 4 register clock pins at 292 ps of slew against 150 at typical. The project's own IR script fails on VSS (below), a fourth open row. RTL freeze is declared: later RTL changes need a reason from a report, a review or a failing test.
+The block is **not signed off**. The last whole `signoff run` (run 12 in `runs/`, on `15_eco`, built from an empty folder from the sources of commit b4f781d; later commits change only documents, records and pending rows) ends SIGNOFF OPEN (28 passed; open: clocks, electrical): setup and hold are met in both modes at every corner, DRC, LVS, antenna, power and IR pass, and three items stay open in `signoff/pending` with their figures: 7 slew and 18 capacitance pins over their limits at slow, and 4 register clock pins at 292 ps of slew against 150 at typical. The project's own IR script fails on VSS (below), and the own clock report finds 6 of 10 SRAM clock offsets outside their window; both are open rows too. RTL freeze is declared: later RTL changes need a reason from a report, a review or a failing test.
 
 What is left out or not judged: the kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells, as at a release; on this die they ran past 80 minutes in run 06), current density and the drop at the slow corner are not judged, and the SRAMs have a typical Liberty view only, so their power is an estimate.
 
@@ -17,6 +17,7 @@ What is left out or not judged: the kit's extra DRC rules are not run (sign-off 
 | hold, both modes, every corner | met | met, +0.088 ns worst | sign-off, run 12 |
 | slew and capacitance | Liberty's and the SRAMs' limits | 7 slew and 18 capacitance pins over at slow, 9 and 4 capacitance pins at typical and fast (open) | sign-off, run 12 |
 | clock slew | 150 ps at typical | 292 ps on 4 of 5,616 register clock pins (open) | sign-off, run 12 |
+| clock tree, own measure | SRAM clocks about 0.5 ns ahead of the register mean (-0.7 to -0.3 ns at slow) | 4 of 10 SRAMs inside the window; delay lines of channels 0, 1 and 3 at -0.70 to -0.77 ns, tables of channels 0, 1 and 4 at -0.03 to -0.28 ns (open); register skew 1.027 ns at slow, 0.584 ns at fast | `scripts/clock_report.tcl` on 15_eco, run 12 |
 | throughput | 120 MS/s | 120.0 MS/s | bench `test=workload`, sign-off run 12 |
 | latency at smallest coarse delay | at most 17 cycles | 16 cycles | bench `test=latency`, sign-off run 12 |
 | bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists passes | sign-off bench and gatesim, run 12 |
