@@ -10,7 +10,8 @@ stage=12_final --out build/signoff/final12 -j 4`` on the routed database while t
 The third ECO round (``15_eco``, sizing only) followed, and the whole sign-off ran on it twice:
 ``--record`` into ``build/signoff/full``, then, with ``signoff/pending`` brought up to date,
 ``signoff run signoff/drfm.toml --out build/signoff/final -j 8``. Rounds 13 and 14 were not run
-again after the sizing branch was added to ``flow/eco.tcl``; their path through the script is
+again after the sizing branch was added to ``flow/eco.tcl``, nor round 15 after the leaf-buffer
+branch that inserted nothing was taken out; the path each round took through the script is
 unchanged, so their stamps were renewed by hand.
 
 Global route
