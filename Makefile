@@ -76,32 +76,31 @@ gds: final
 	$(call stage,12_picture,$(FLOW_OUT)/12_final.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout.png,$(PICTURE) -rd gds=$(FLOW_OUT)/12_final.gds -rd png=$(FLOW_OUT)/reports/layout.png)
 
 # Scripted ECO on the routed database, and its GDS
-# The second round repairs what the first one's own routing left, on its extracted parasitics; the
-# third only sizes drivers, which keeps the extracted wires true
+# The first round repairs on the routed block's extraction; the second reads its own extraction
+# again and only sizes, so that each buffer the first one added is judged on its routed wire
 eco: gds
 	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
-	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(OPENROAD) flow/eco.tcl)
-	$(call stage,15_eco,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/15_eco.odb,env ECO_INPUT=14_eco ECO_OUTPUT=15_eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
-	$(call stage,15_gds,$(FLOW_OUT)/15_eco.def $(STREAM),$(FLOW_OUT)/15_eco.gds,sh $(STREAM) $(FLOW_OUT)/15_eco.def $(FLOW_OUT)/15_eco.gds)
-	$(call stage,15_picture,$(FLOW_OUT)/15_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/15_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
+	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,14_gds,$(FLOW_OUT)/14_eco.def $(STREAM),$(FLOW_OUT)/14_eco.gds,sh $(STREAM) $(FLOW_OUT)/14_eco.def $(FLOW_OUT)/14_eco.gds)
+	$(call stage,14_picture,$(FLOW_OUT)/14_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/14_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
 
 # Hand-off views of the ECO'd block; each Liberty corner in a session of its own
 VIEWS := build/views
 views: eco
 	@mkdir -p $(VIEWS)
-	$(call stage,views_layout,$(FLOW_OUT)/15_eco.odb $(FLOW_OUT)/15_eco.gds $(COMMON) flow/views.tcl,$(VIEWS)/drfm.lef,$(OPENROAD) flow/views.tcl)
-	$(call stage,views_slow,$(FLOW_OUT)/15_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_slow.lib,env FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)
-	$(call stage,views_typical,$(FLOW_OUT)/15_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_typical.lib,env FLOW_CORNER=typical $(OPENROAD) flow/timing_view.tcl)
-	$(call stage,views_fast,$(FLOW_OUT)/15_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_fast.lib,env FLOW_CORNER=fast $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_layout,$(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/14_eco.gds $(COMMON) flow/views.tcl,$(VIEWS)/drfm.lef,$(OPENROAD) flow/views.tcl)
+	$(call stage,views_slow,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_slow.lib,env FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_typical,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_typical.lib,env FLOW_CORNER=typical $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_fast,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_fast.lib,env FLOW_CORNER=fast $(OPENROAD) flow/timing_view.tcl)
 
 clock-report: eco
-	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl
+	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/14_eco.odb openroad -exit -no_init scripts/clock_report.tcl
 
 # Everything from the sources, then sign-off and the project's own checks
 signoff: views
 	signoff run signoff/drfm.toml --out build/signoff/full -j 8; status=$$?; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/14_eco.odb openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	$(MAKE) own-requirements own-checks || status=1; \
 	exit $$status
 
@@ -134,7 +133,7 @@ ci:
 
 # The project's own checks on the newest database: scan flush, four-state reset,
 # power of three workloads and static drop at 1.25 times the virus power
-OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/15_eco.odb $(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
+OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
 .PHONY: own-requirements scan-shift reset-x power-compare ir-report own-checks
 own-requirements:
 	python3 -m pip install -r scripts/requirements.txt

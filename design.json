@@ -69,7 +69,8 @@
       "+test=cfg_reset",
       "+test=correction",
       "+test=backpressure",
-      "+test=scan_reset"
+      "+test=scan_reset",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,43 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf buffers for sinks on upper tree nets
+# The builder leaves some registers on a net that also drives the next level's buffers. In run 12
+# 45 did, up to 0.4 ns ahead of the other leaves, and four of them (table_write_data[13] on a
+# buf_16 net of 1.4 mm) broke the clock slew limit. Each such group gets a buffer of its own
+# beside it. The loads are taken from the timer by net, so no instance name is parsed.
+set leaf_buffers 0
+foreach net [get_nets -quiet clknet_*] {
+    set branch_loads 0
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[get_property $pin is_register_clock]} {
+            lappend sinks $pin
+        } elseif {$master eq $clock_gate_cell} {
+            incr branch_loads
+        } elseif {[string match sg13g2_buf* $master]} {
+            # the builder's dummy loads are buffers that drive nothing
+            set output [[[sta::sta_to_db_pin $pin] getInst] findITerm X]
+            if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { incr branch_loads }
+        }
+    }
+    if {!$branch_loads || ![llength $sinks]} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $sinks {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x / double($dbu) / [llength $sinks]}]
+        set y [expr {$y + $sink_y / double($dbu) / [llength $sinks]}]
+    }
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $sinks -location [list $x $y] \
+        -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_net
+    incr leaf_buffers [llength $sinks]
+}
+puts "register clock pins moved from upper tree nets to leaf buffers: $leaf_buffers"
+if {[llength [get_nets -quiet clknet_*]] == 0} { error "no clock tree nets named clknet_*" }
+estimate_parasitics -placement
+
 # Register-tree buffers of the ungated clock, reached from the port through buffers only
 proc tree_drivers {net} {
     set drivers {}
@@ -177,6 +214,10 @@ dict for {name buffer} $sram_buffers {
         puts [format "%-60s %.3f ns" [pin_name $iterm] [arrival $iterm]]
     }
 }
+
+# Clock buffers switch every cycle and gather where the registers are densest, in the mixer
+# clusters that the virus power map shows hottest, so the larger ones keep sites clear beside them
+set_placement_padding -masters {sg13g2_buf_8 sg13g2_buf_16} -left 4 -right 4
 detailed_placement
 
 # Port budgets now count from the built tree

@@ -147,8 +147,12 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$antennas && !$por
         size_up_violating_drivers
         repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
     } else {
+        # Buffers only where a net breaks its limit. Setup is repaired by sizing and pin swaps, as
+        # in the sizing round: with buffering allowed, the first round of run 12 went from -0.872
+        # to -2.435 ns, since every buffer it added was judged with no wire. The next round
+        # judges this round's buffers on their routed and extracted wires.
         repair_design -slew_margin 10 -cap_margin 10
-        repair_timing -setup -skip_last_gasp
+        repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $hold_margin
 

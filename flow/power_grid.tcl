@@ -19,19 +19,53 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. The TopMetal1 stripes stand every twentieth of the width, so that every fourth one,
-# at (2k+1)W/10, lies under a TopMetal2 strap of the chip and becomes a tap.
-# Here pdngen takes the offset to the first stripe's centre line.
+# Macro keep-outs across the width, for the stripes and straps below
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+}
+set keepout_spans {}
+foreach box $macros {
+    lappend keepout_spans [list [expr {[$box xMin] / double($dbu) - $side_halo}] [expr {[$box xMax] / double($dbu) + $side_halo}]]
+}
+
+# Core grid. The TopMetal1 stripe pairs stand every twentieth of the width, so that every fourth
+# one, at (2k+1)W/10, lies under a TopMetal2 strap of the chip and becomes a tap. A pair that
+# would straddle a macro's keep-out edge is moved off it, toward the logic, with a column of
+# stripe_clearance left free. Cut at the keep-out, such a pair lost its outer stripe beside the
+# macro, and the rows there hung on Metal1 rails fed from the next pair 132 um away (run 12: the
+# VSS stripe at x = 1,742 um beside the scenario tables, 26 mV of bounce at virus power).
+# pdngen takes each pair's offset to its first stripe's centre line, from the core's left edge.
 set stripe_pitch [expr {$core_width / (4 * $tap_stripes)}]
+set pair_width [expr {2 * $tap_stripe_width + $tap_stripe_spacing}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $tap_stripe_width -spacing $tap_stripe_spacing \
-    -pitch $stripe_pitch -offset $stripe_pitch -number_of_straps [expr {4 * $tap_stripes - 1}] -starts_with POWER
+set pair_offsets {}
+for {set pair 1} {$pair < 4 * $tap_stripes} {incr pair} {
+    set left [expr {$core_x + $pair * $stripe_pitch - $tap_stripe_width / 2.0}]
+    set right [expr {$left + $pair_width}]
+    if {$pair % 4 != 2} {
+        foreach span $keepout_spans {
+            lassign $span keepout_left keepout_right
+            if {$right <= $keepout_left || $left >= $keepout_right} continue
+            if {$left >= $keepout_left && $right <= $keepout_right} continue
+            if {$left < $keepout_left} {
+                set left [expr {$keepout_left - $stripe_clearance - $pair_width}]
+            } else {
+                set left [expr {$keepout_right + $stripe_clearance}]
+            }
+            set right [expr {$left + $pair_width}]
+            puts [format "stripe pair %d moved to x = %.2f um, clear of the keep-out at %.2f to %.2f um" \
+                $pair [expr {$left + $tap_stripe_width / 2.0}] $keepout_left $keepout_right]
+        }
+    }
+    lappend pair_offsets [expr {$left + $tap_stripe_width / 2.0 - $core_x}]
+}
 
 # The west and east columns are narrower than the stripe pitch, so each gets a pair of its own
-set pair_width [expr {2 * $tap_stripe_width + $tap_stripe_spacing}]
-foreach offset [list [expr {($west_column - $pair_width + $tap_stripe_width) / 2.0}] \
-        [expr {$core_width - ($east_column + $pair_width - $tap_stripe_width) / 2.0}]] {
+lappend pair_offsets [expr {($west_column - $pair_width + $tap_stripe_width) / 2.0}] \
+    [expr {$core_width - ($east_column + $pair_width - $tap_stripe_width) / 2.0}]
+foreach offset $pair_offsets {
     add_pdn_stripe -grid core -layer TopMetal1 -width $tap_stripe_width -spacing $tap_stripe_spacing \
         -pitch $core_width -offset $offset -number_of_straps 1 -starts_with POWER
 }
@@ -59,23 +93,25 @@ pdngen
 # cut off from its TopMetal1 via stacks (PDN-0179), so these are drawn here. Each strap lies right
 # over a rail of its own net, VDD and VSS two rails apart, and joins the stacks that rise from it.
 # A strap stops at the macro's keep-out, clear of the SRAM grid's own straps. Over the mixer
-# cluster, from the delay lines' keep-out to the middle tap pair, a second strap stands halfway
-# between, since the cluster's current flows east and west there to the tap stripes. Farther east
-# the lanes' nets squeeze between the scenario tables on Metal3 and Metal5, and straps run on to
-# the tables left 68 gcells in overflow there (run 11).
+# cluster, from the delay lines' keep-out to the stripe pair west of the scenario tables, a second
+# strap stands halfway between, since the cluster's current flows east and west there to the
+# stripes. The virus map's worst drop lay east of the middle tap pair, where the second straps
+# used to end (run 12). They still stop short of the tables: the lanes' nets squeeze between the
+# tables on Metal3 and Metal5, and straps run on to the tables left 68 gcells in overflow (run 11).
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set macros {}
 set core_middle [expr {($core_x + $core_right) / 2.0 * $dbu}]
+set east_keepout [expr {$core_right * $dbu}]
 set gap_left [expr {$core_x * $dbu}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macros $box
-    if {[$box xMax] < $core_middle} { set gap_left [expr {max($gap_left, [$box xMax])}] }
+foreach box $macros {
+    if {[$box xMax] < $core_middle} {
+        set gap_left [expr {max($gap_left, [$box xMax])}]
+    } else {
+        set east_keepout [expr {min($east_keepout, [$box xMin])}]
+    }
 }
 proc micron {value} { return [expr {round($value * $::dbu)}] }
 set gap_left [expr {$gap_left + [micron $side_halo]}]
-set gap_right [expr {round($core_middle) + [micron $pair_width]}]
+set gap_right [expr {$east_keepout - [micron [expr {$side_halo + $stripe_clearance}]]}]
 
 proc draw_strap {net centre left right} {
     set bottom [micron [expr {$centre - $::core_strap_width / 2.0}]]

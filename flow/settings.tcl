@@ -60,6 +60,7 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set tap_stripes 5
 set tap_stripe_width 12.0
 set tap_stripe_spacing 4.0
+set stripe_clearance 24.0
 set core_strap_width 2.0
 set core_strap_pitch 60.48
 set sram_strap_width 2.0
@@ -72,9 +73,12 @@ set placement_density 0.60
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set sram_clock_lead 0.5
+set sram_clock_reach 250.0
+set clock_leaf_spread 0.6
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_buffer sg13g2_buf_2
 set clock_gate_step 0.12

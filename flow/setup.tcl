@@ -67,6 +67,21 @@ set flow_test_free 1
 proc read_flow_constraints {} {
     read_sdc $::flow_sdc
     source $::platform/setRC.tcl
+
+    # Estimates take each corner's capacitance scale, as the extraction read back does. With the
+    # platform's values alone, global route read setup 0.8 ns better than the routed block (run 12).
+    set text [exec cat $::platform/setRC.tcl]
+    foreach corner [dict keys $::corners] {
+        set scale [dict get $::rc_corner_scale $corner]
+        foreach {- layer resistance capacitance} [regexp -all -inline -line \
+                {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {- kind resistance capacitance} [regexp -all -inline -line \
+                {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
 }
 
 # Parasitics of the routed design, from the platform's extraction rules. The timer goes on with

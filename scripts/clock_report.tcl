@@ -1,17 +1,24 @@
 # Clock tree skew at the register leaves and SRAM clock offset, one corner a session
-set database [expr {[info exists ::env(CLOCK_REPORT_DATABASE)] ? $::env(CLOCK_REPORT_DATABASE) : "build/flow/15_eco.odb"}]
+set database [expr {[info exists ::env(CLOCK_REPORT_DATABASE)] ? $::env(CLOCK_REPORT_DATABASE) : "build/flow/14_eco.odb"}]
 set corner_names {slow typical fast}
 set sram_window {-0.7 -0.3}
+set skew_budget 0.8
 
 if {![info exists ::env(FLOW_CORNER)]} {
     set failed 0
+    set slow_mean ""
     foreach corner $corner_names {
         set status [catch {exec env FLOW_CORNER=$corner CLOCK_REPORT_DATABASE=$database \
-            openroad -exit -no_init [info script] 2>@1} output]
+            CLOCK_REPORT_SLOW_MEAN=$slow_mean openroad -exit -no_init [info script] 2>@1} output]
         foreach line [split $output \n] {
             if {[regexp {^(PASS|FAIL|FIGURE) } $line]} { puts $line }
+            regexp {^FIGURE skew slow clk: .* mean ([0-9.]+)} $line -> slow_mean
         }
         if {$status} { set failed 1 }
+        if {$corner eq "slow" && $slow_mean eq ""} {
+            puts "FAIL inputs: no mean register arrival at slow, so the fast corner has no window"
+            set failed 1
+        }
     }
     puts "clock report: [expr {$failed ? {failed} : {passed}}]"
     exit $failed
@@ -69,22 +76,36 @@ foreach clock {clk cfg_clk} {
     }
     set sorted [lsort -real $leaves]
     set mean [expr {[::tcl::mathop::+ {*}$leaves] / [llength $leaves]}]
+    set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
     puts [format "FIGURE skew %s %s: %.3f ns over %d register clock pins (arrival %.3f to %.3f ns, mean %.3f, %s)" \
-        $corner $clock [expr {[lindex $sorted end] - [lindex $sorted 0]}] [llength $leaves] \
-        [lindex $sorted 0] [lindex $sorted end] $mean $parasitics]
+        $corner $clock $spread [llength $leaves] [lindex $sorted 0] [lindex $sorted end] $mean $parasitics]
 
-    # The SRAM clock pins lead the mean register arrival by about 0.5 ns at the slow corner, where
-    # the macros' hold is derived. The other corners scale with the cell delays and are only shown.
-    lassign $sram_window earliest latest
-    dict for {sram arrivals} $srams {
-        set offset [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]
-        if {$corner ne "slow"} {
-            puts [format "FIGURE sram_offset %s %s: %+.3f ns" $corner $sram $offset]
+    # The skew budget and the SRAM window are derived at slow (specification, floorplan and
+    # margins). At fast both scale with the tree's insertion delay, the ratio of the two corners'
+    # mean register arrival; typical is only shown.
+    if {$clock ne "clk" || $corner eq "typical"} continue
+    set scale 1.0
+    if {$corner eq "fast"} {
+        if {![info exists ::env(CLOCK_REPORT_SLOW_MEAN)] || ![string is double -strict $::env(CLOCK_REPORT_SLOW_MEAN)]} {
+            puts "FAIL inputs $corner: no mean register arrival at slow to scale the budget and window"
+            incr failures
             continue
         }
+        set scale [expr {$mean / $::env(CLOCK_REPORT_SLOW_MEAN)}]
+    }
+    set budget [expr {$skew_budget * $scale}]
+    set verdict [expr {$spread <= $budget ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "%s skew %s %s: %.3f ns (budget %.3f)" $verdict $corner $clock $spread $budget]
+
+    lassign $sram_window earliest latest
+    set earliest [expr {$earliest * $scale}]
+    set latest [expr {$latest * $scale}]
+    dict for {sram arrivals} $srams {
+        set offset [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]
         set verdict [expr {$offset >= $earliest && $offset <= $latest ? "PASS" : "FAIL"}]
         if {$verdict eq "FAIL"} { incr failures }
-        puts [format "%s sram_offset %s %s: %+.3f ns (window %.1f to %.1f)" $verdict $corner $sram $offset $earliest $latest]
+        puts [format "%s sram_offset %s %s: %+.3f ns (window %.3f to %.3f)" $verdict $corner $sram $offset $earliest $latest]
     }
 }
 if {$corner eq "slow" && [llength [get_cells -filter "ref_name=~RM_IHPSG13*"]] != 10} {
