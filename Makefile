@@ -59,7 +59,8 @@ cts: place
 
 # Global route with repair and antennas, then detailed route
 global-route: cts
-	$(call stage,10_global_route,$(FLOW_OUT)/09_clock_tree.odb $(COMMON) flow/global_route.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,10_clock_balance,$(FLOW_OUT)/09_clock_tree.odb $(COMMON) flow/clock_balance.tcl,$(FLOW_OUT)/10_clock_balance.odb,$(OPENROAD) flow/clock_balance.tcl)
+	$(call stage,10_global_route,$(FLOW_OUT)/10_clock_balance.odb $(COMMON) flow/global_route.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 
 route: global-route
 	$(call stage,11_detail_route,$(FLOW_OUT)/10_global_route.odb $(COMMON) flow/detail_route.tcl,$(FLOW_OUT)/11_detail_route.odb,$(OPENROAD) flow/detail_route.tcl)
@@ -84,14 +85,23 @@ eco: gds
 	$(call stage,14_gds,$(FLOW_OUT)/14_eco.def $(STREAM),$(FLOW_OUT)/14_eco.gds,sh $(STREAM) $(FLOW_OUT)/14_eco.def $(FLOW_OUT)/14_eco.gds)
 	$(call stage,14_picture,$(FLOW_OUT)/14_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/14_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
 
-# Hand-off views of the ECO'd block; each Liberty corner in a session of its own
+# Hand-off views of the ECO'd block; each Liberty corner and each SDC mode in a session of its own,
+# then a fresh session that reads the views back alone
 VIEWS := build/views
+VIEW_STAGE := 14_eco
+VIEW_ENV := FLOW_VIEW_STAGE=$(VIEW_STAGE) FLOW_VIEWS=$(VIEWS)
+VIEW_FILES := $(VIEWS)/drfm.lef $(VIEWS)/drfm.v $(VIEWS)/drfm_slow.lib $(VIEWS)/drfm_typical.lib $(VIEWS)/drfm_fast.lib \
+	$(VIEWS)/drfm_slow.spef $(VIEWS)/drfm_typical.spef $(VIEWS)/drfm_fast.spef
 views: eco
 	@mkdir -p $(VIEWS)
-	$(call stage,views_layout,$(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/14_eco.gds $(COMMON) flow/views.tcl,$(VIEWS)/drfm.lef,$(OPENROAD) flow/views.tcl)
-	$(call stage,views_slow,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_slow.lib,env FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)
-	$(call stage,views_typical,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_typical.lib,env FLOW_CORNER=typical $(OPENROAD) flow/timing_view.tcl)
-	$(call stage,views_fast,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_fast.lib,env FLOW_CORNER=fast $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_layout,$(FLOW_OUT)/$(VIEW_STAGE).odb $(FLOW_OUT)/$(VIEW_STAGE).gds $(COMMON) flow/views.tcl,$(VIEWS)/drfm.lef,env $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+	$(call stage,views_slow,$(FLOW_OUT)/$(VIEW_STAGE).odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_slow.lib,env $(VIEW_ENV) FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_typical,$(FLOW_OUT)/$(VIEW_STAGE).odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_typical.lib,env $(VIEW_ENV) FLOW_CORNER=typical $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_fast,$(FLOW_OUT)/$(VIEW_STAGE).odb $(COMMON) flow/timing_view.tcl,$(VIEWS)/drfm_fast.lib,env $(VIEW_ENV) FLOW_CORNER=fast $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,views_func_sdc,$(FLOW_OUT)/$(VIEW_STAGE).odb $(COMMON) flow/sdc_view.tcl,$(VIEWS)/drfm_func.sdc,env $(VIEW_ENV) FLOW_MODE=func $(OPENROAD) flow/sdc_view.tcl)
+	$(call stage,views_shift_sdc,$(FLOW_OUT)/$(VIEW_STAGE).odb $(COMMON) flow/sdc_view.tcl,$(VIEWS)/drfm_shift.sdc,env $(VIEW_ENV) FLOW_MODE=shift $(OPENROAD) flow/sdc_view.tcl)
+	$(call stage,views_check_func,$(VIEW_FILES) $(VIEWS)/drfm_func.sdc $(FLOW_OUT)/reports/views_func.txt $(COMMON) flow/sdc_view.tcl,$(FLOW_OUT)/logs/views_check_func.log,env $(VIEW_ENV) FLOW_MODE=func FLOW_VIEW_CHECK=1 $(OPENROAD) flow/sdc_view.tcl)
+	$(call stage,views_check_shift,$(VIEW_FILES) $(VIEWS)/drfm_shift.sdc $(FLOW_OUT)/reports/views_shift.txt $(COMMON) flow/sdc_view.tcl,$(FLOW_OUT)/logs/views_check_shift.log,env $(VIEW_ENV) FLOW_MODE=shift FLOW_VIEW_CHECK=1 $(OPENROAD) flow/sdc_view.tcl)
 
 clock-report: eco
 	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/14_eco.odb openroad -exit -no_init scripts/clock_report.tcl

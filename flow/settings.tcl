@@ -49,7 +49,10 @@ set signal_layers Metal2-Metal5
 set lowest_signal_layer Metal1
 set highest_signal_layer Metal5
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1}
+# Metal3 keeps 40% in reserve rather than 50%. Global route ended one or two horizontal tracks
+# short in 47 gcells at the scenario tables' west corners, where a TopMetal1 stripe pair dropped a
+# via stack onto every rail of the band that all the lane's east-west traffic passes (run 12).
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 # Extracted capacitance at each corner, maximum RC at slow and minimum at fast
 set rc_corner_scale {slow 1.12 typical 1.0 fast 0.88}
@@ -78,6 +81,7 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set sram_clock_lead 0.5
 set sram_clock_reach 250.0
+set sram_clock_tolerance 0.1
 set clock_leaf_spread 0.6
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_buffer sg13g2_buf_2
