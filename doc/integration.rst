@@ -1,48 +1,333 @@
 Chemnitz-DRFM integration notes
 ===============================
 
-Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2 and connects its signal pins at the block edge. This page says what the chip has to provide and what it gets.
+Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 12 (``15_eco``), and from the views written from it.
 
-Outline and pins
-----------------
+Outline and layers
+------------------
 
-The block is a rectangle 1.6 wide to 1 tall. The sample inputs are on the west edge, the DAC outputs on the east edge, and the configuration stream, resets of the configuration side and scan on the south edge. Signal pins are on Metal2 to Metal5, and the block uses no layer above Metal5 for signals. TopMetal1 carries the block's supply stripes. TopMetal2 is left to the chip.
+The die is 2,660.16 x 1,674.54 um and the core 2,640.00 x 1,651.86 um, with its lower left corner at (10.08, 11.34) um. Signals are routed on Metal1 to Metal5, and TopMetal1 carries the block's supply stripes. The abstract obstructs Metal1 to TopMetal1 over the block, up to y = 1,663.83 um. TopMetal2 is left to the chip. The north edge has no pins.
 
 Supply
 ------
 
-The block has one supply (``VDD``, 1.2 V nominal) and one ground (``VSS``). Its supply pins are five TopMetal1 stripes per net over the full core height, centred at x = (2k+1)W/10 for k = 0 to 4, with each ``VSS`` stripe beside its ``VDD`` stripe. The chip's TopMetal2 straps must cross every stripe north to south and connect to it with vias over the whole crossing. The block's static drop budget (1.6% at virus power, 2% at 1.25 times it) assumes that the chip delivers the supply at those ten crossings with no further drop. In a hierarchy the chip's own drop adds to the block's, so the chip's budget must leave room for it.
-
-Clocks and resets
------------------
+The block has one supply (``VDD``, 1.2 V nominal) and one ground (``VSS``). Supply enters only at five tap stripes per rail on TopMetal1, each 12 um wide and running over the full core height (y = 11.34 to 1,663.20 um). The stripes lie at x = (2k+1)W/10 from the core's west edge (W = 2,640 um), with each ``VSS`` stripe 16 um east of its ``VDD`` stripe. The positions below are those of the supply pins in ``15_eco``.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - what the chip provides
+   * - tap
+     - ``VDD`` centre (um)
+     - ``VSS`` centre (um)
+   * - 0
+     - 274.08
+     - 290.08
+   * - 1
+     - 802.08
+     - 818.08
+   * - 2
+     - 1,330.08
+     - 1,346.08
+   * - 3
+     - 1,858.08
+     - 1,874.08
+   * - 4
+     - 2,386.08
+     - 2,402.08
+
+The chip's TopMetal2 straps must cover every stripe over its full height and connect to it with vias over the whole crossing. The block's static drop budget (1.6% at virus power, 2% at 1.25 times it) assumes that the chip delivers the supply at these ten stripes with no further drop. In a hierarchy the chip's own drop adds to the block's, so the chip's budget must leave room for it.
+
+The block's internal grid may be reworked in the next layout, because the core grid's ``VSS`` stripe at x = 1,742 um lies inside the scenario tables' halo (see the drop figures below). The tap positions follow the formula above, but the chip should take them from the LEF of the views it receives, not from this table.
+
+Pins
+----
+
+West and east pins are on Metal3 at a pitch of 3.36 um, south pins on Metal2 at a pitch of 2.88 um. The positions are the pin centres along the edge, from ``15_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - from (um)
+     - to (um)
+   * - west
+     - ``adc_i[11:0]``, ``adc_valid``, ``adc_chirp``, ``clk``, ``rst_n``, ``adc_q[11:0]``
+     - Metal3
+     - y = 792.12
+     - y = 882.84
+   * - east
+     - ``dac_i[15:0]``, ``dac_valid``, ``dac_q[15:0]``
+     - Metal3
+     - y = 783.72
+     - y = 891.24
+   * - south
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_in_data[31:0]``, ``cfg_in_valid``, ``cfg_in_ready``
+     - Metal2
+     - x = 1,201.92
+     - x = 1,302.72
+   * - south
+     - ``cfg_out_data[31:0]``, ``cfg_out_valid``, ``cfg_out_ready``
+     - Metal2
+     - x = 1,305.60
+     - x = 1,400.64
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - Metal2
+     - x = 1,403.52
+     - x = 1,458.24
+
+Clocks
+------
+
+Both clock trees are inside the block. The chip drives ``clk`` at 120 MHz and ``cfg_clk`` at 60 MHz, asynchronous to each other, and both at 25 MHz in scan shift. The setup uncertainty that the block allows for jitter and skew outside it is 0.25 ns on ``clk`` and 0.5 ns on ``cfg_clk``, and the hold uncertainty 0.05 ns on both.
+
+The port budgets count from the mean clock arrival at the block's registers, so that is the insertion delay that the chip's tree must balance: the chip's own sinks that exchange data with the block should see their clock edge at the time the block's registers do. The table gives the mean register arrival from the clock pin, midway between the early and late arrival, on the extraction of ``15_eco``. It is measured with an ideal edge at the pin; with a ``sg13g2_buf_4`` driving the pin, as sign-off times the block, the mean arrival includes that buffer and rises to the second figure. The Liberty views carry the minimum and maximum clock tree path, where the minimum belongs to the SRAM clock pins, which are clocked about 0.5 ns ahead of the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival (ns)
+     - with ``sg13g2_buf_4`` at the pin (ns)
+     - Liberty min / max clock tree path (ns)
+     - pin capacitance (pF)
    * - ``clk``
-     - 120 MHz, 0.25 ns setup uncertainty allowed for jitter and skew outside the block
+     - slow
+     - 2.590
+     - 2.894
+     - 1.870 / 3.154
+     - 0.187
+   * - ``clk``
+     - typical
+     - 1.686
+     - 1.847
+     - 1.226 / 2.142
+     - 0.173
+   * - ``clk``
+     - fast
+     - 1.187
+     - 1.273
+     - 0.871 / 1.568
+     - 0.159
    * - ``cfg_clk``
-     - 60 MHz, asynchronous to ``clk``; 25 MHz in scan shift like ``clk``
-   * - ``rst_n``, ``cfg_rst_n``
-     - asynchronous, active low; both clocks must run for a reset to complete
+     - slow
+     - 1.154
+     - 1.564
+     - 1.035 / 1.190
+     - 0.361
+   * - ``cfg_clk``
+     - typical
+     - 0.803
+     - 1.010
+     - 0.730 / 0.832
+     - 0.325
+   * - ``cfg_clk``
+     - fast
+     - 0.594
+     - 0.702
+     - 0.545 / 0.619
+     - 0.289
 
-The port budgets are counted from the mean clock arrival at the block's registers. The block's Liberty views give the clock latency, so the chip's clock tree can balance the block against its other sinks.
+The register arrivals on ``clk`` spread over 0.98 ns at the slow corner, which the block's own timing accounts for.
 
-Interfaces
-----------
+Port budgets
+------------
 
-The ADC interface delivers a sample in every ``clk`` cycle with 3.3 ns of input delay, and the DAC interface takes one with 3.75 ns of output delay. The configuration stream runs on ``cfg_clk`` with 8.3 ns of input and 9.2 ns of output delay. The ports, packets and registers are in the interface description (Chemnitz-DRFM interface, all sections).
+Each budget is counted from the mean register arrival of its clock. An input delay is the time that the chip may take after that edge until the pin settles, and an output delay is the time that the chip needs from the pin to its own capture, setup included. The minimum budgets of 0 ns mean that the chip must hold inputs until the edge at the registers, and that it sees outputs change no earlier than that edge. Inputs are timed with a ``sg13g2_buf_4`` driving them and outputs with a load of 0.015 pF.
 
-After power-up the host must load the scenario tables before it sets ``CTRL.RUN``. The same holds after a BIST run, which leaves every table entry at zero.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - max (ns)
+     - min (ns)
+   * - ``func``
+     - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_chirp`` (in)
+     - ``clk``
+     - 3.3
+     - 0.0
+   * - ``func``
+     - ``dac_i``, ``dac_q``, ``dac_valid`` (out)
+     - ``clk``
+     - 3.75
+     - 0.0
+   * - ``func``
+     - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready`` (in)
+     - ``cfg_clk``
+     - 8.3
+     - 0.0
+   * - ``func``
+     - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid`` (out)
+     - ``cfg_clk``
+     - 9.2
+     - 0.0
+   * - ``shift``
+     - ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out)
+     - ``clk``
+     - 16.0
+     - 0.0
+   * - ``shift``
+     - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
+     - ``cfg_clk``
+     - 16.0
+     - 0.0
+
+The resets are asynchronous and bounded by one core period from the pin (8.333 ns in ``func``, 40 ns in ``shift``). In functional mode the scan ports, and in shift mode the functional ports, carry nothing and are bounded the same way.
+
+Resets
+------
+
+Each domain has its own active-low reset port, ``rst_n`` for the core and ``cfg_rst_n`` for configuration, and each port is synchronized into both clock domains. A reset takes hold at the second rising edge of a domain's clock after the port falls and is released at the fourth edge after it rises. Any pulse that reaches the synchronizer is stretched to at least two cycles, but both clocks must run for a reset to complete, because the ``clk`` side of the crossing FIFOs leaves reset only after it has seen the ``cfg_clk`` side enter and leave it.
+
+At power-up the chip should:
+
+#. start both clocks with ``rst_n`` and ``cfg_rst_n`` low, and keep them low for at least four ``cfg_clk`` cycles,
+#. release both (in any order) and wait until ``cfg_in_ready`` is high,
+#. optionally run the memory BIST, which leaves every table at zero,
+#. load the scenario tables, ``FRAME_LAST`` and the input correction (with ``CTRL.CORR_APPLY``),
+#. set ``CTRL.RUN``, with ``CTRL.FRAME_RESTART`` if the frame must start at entry 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps
+   * - core (``rst_n``)
+     - every ``clk`` register (registers to their reset values, channels off, entry index 0, ``RUN`` clear, BIST idle, ``dac_*`` at zero until new samples arrive), both FIFOs, the parser and any packet in progress
+     - SRAM contents. The framing on ``cfg_clk`` keeps counting, so the rest of an interrupted packet is dropped at the port
+   * - configuration (``cfg_rst_n``)
+     - the framing, both FIFOs, the parser, any partly assembled table entry and any read-back in progress
+     - registers, tables, channels, BIST and the sample path, which runs on undisturbed
+
+While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. They fall at the latest at the third ``cfg_clk`` edge after either reset port falls. A read-back in flight at a reset is lost, so the host should time out and repeat it.
+
+Configuration stream
+--------------------
+
+Requests and responses are 32-bit words on ``cfg_clk`` with the usual valid/ready rule: a word moves at a rising edge at which valid and ready are both high, and the sender holds a word and its valid until it moves. ``cfg_in_ready`` is a register that depends on the block's state alone, never on ``cfg_in_valid`` in the same cycle. Request words cross to ``clk`` through an 8-word FIFO, and ready falls while the FIFO and the words on their way to it would fill it, so the host can send one word per ``cfg_clk`` cycle as long as ready stays high. Responses wait for ``cfg_out_ready``. When the 8-word response FIFO is full, the parser stops, the request FIFO fills and ``cfg_in_ready`` falls, so no word is lost or reordered. The packets, registers and the outcome of every collision are given in the interface description (Chemnitz-DRFM interface, all sections).
 
 Test
 ----
 
-Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are on ``clk`` and chain 8 is on ``cfg_clk``. In shift mode ``scan_en`` and ``scan_mode`` are high, both clocks run at 25 MHz, and the scan ports have 40% of the period as input and output delay. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. The SRAMs are tested by the block's own BIST, started and read over the configuration stream.
+Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. ``scan_mode`` high also hands the resets from the synchronizers to the reset ports, so the tester controls them. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. The chain lengths are those that the scan flush test traced in ``15_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0
+     - ``clk``
+     - 656
+   * - 1 to 7
+     - ``clk``
+     - 657
+   * - 8
+     - ``cfg_clk``
+     - 361
+
+The SRAMs are tested by the block's own BIST over the configuration stream: write ``BIST_CTRL.START``, poll ``BIST_STATUS`` until ``DONE`` is set (about 7,700 ``clk`` cycles, 64 us), then read the fail bits. BIST clears ``CTRL.RUN`` and leaves every table entry at zero, so the tables must be loaded again afterwards.
+
+Sign-off and estimates
+----------------------
+
+The whole sign-off of ``15_eco`` ends open, not signed off: 28 checks pass and two stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - status
+     - figure
+   * - setup and hold, both modes, three corners
+     - signed off
+     - setup +0.083 ns (``func``, slow), hold +0.088 ns (``shift``, fast)
+   * - DRC, LVS, antenna, routing
+     - signed off
+     - 0 markers. The SRAMs are black boxes, and the kit's extra DRC rules were not run
+   * - electrical rules
+     - open
+     - 7 pins over the slew limit at slow (worst 3.07 ns against 2.51), 18 pins over the capacitance limit at slow, 9 at typical, 4 at fast
+   * - clock slew
+     - open
+     - 4 of 5,616 register clock pins over 150 ps at typical (worst 292 ps)
+   * - power
+     - estimate
+     - 148.7 mW, of which clock 37.4 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAM share rests on the kit's typical Liberty
+   * - static drop
+     - estimate, disputed
+     - 0.33% (3.97 mV) from sign-off, against 2.17% (26.0 mV) on ``VSS`` and 0.74% on ``VDD`` at virus power from the block's own analysis. The cause of the gap is not found, and the own figure exceeds the budget
+   * - current density
+     - not checked
+     -
 
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/views``: the GDS, a LEF abstract, Liberty timing models at the slow, typical and fast corners (each written in a session of its own), the final netlist, SPEF for each corner and the SDC of each mode.
+``make views`` writes the views from the flow's final database into ``build/views``, and checks that they read back alone in a fresh session: the abstract with its supply pins, the timing models, the netlist with its SPEF, and each SDC, which must give the same constraint counts and slack as the constraints it was written from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``drfm.gds``
+     - layout, as streamed by the flow
+   * - ``drfm.lef``
+     - abstract with signal pins, supply pins on TopMetal1 and obstructions up to TopMetal1
+   * - ``drfm.v``
+     - final netlist
+   * - ``drfm_slow.lib``, ``drfm_typical.lib``, ``drfm_fast.lib``
+     - timing models in ``func`` mode without input drivers, each corner written in a session of its own
+   * - ``drfm_slow.spef``, ``drfm_typical.spef``, ``drfm_fast.spef``
+     - parasitics of the final netlist
+   * - ``drfm_func.sdc``, ``drfm_shift.sdc``
+     - constraints of each mode, for the netlist with the kit's Liberty
+
+The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view is the latest path at its corner. The earliest output change comes sooner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - fast Liberty arc, smallest (ns)
+     - earliest change, static timing (ns)
+   * - ``dac_i``, ``dac_q``, ``dac_valid``
+     - 1.536
+     - 1.461
+   * - ``cfg_out_data``
+     - 1.164
+     - 1.108
+   * - ``cfg_out_valid``
+     - 1.853
+     - 1.110
+   * - ``cfg_in_ready``
+     - 1.796
+     - 1.230
+
+The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of ``15_eco`` the SDC files give the slack of the project's constraints read in the same way to within 0.5 ps. Against sign-off they differ where a port path is the worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - hand-off SDC (ns)
+     - sign-off (ns)
+   * - ``func``, typical, setup
+     - 2.578
+     - 2.585
+   * - ``func``, fast, setup
+     - 3.419
+     - 3.438
+   * - ``shift``, fast, hold
+     - 0.101
+     - 0.088
+
+Every other worst slack agrees to within 1 ps. The ``shift`` hold at the fast corner is 13 ps more optimistic with the hand-off SDC, so a chip-level check of scan hold at the block's ports should keep that margin.

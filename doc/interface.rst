@@ -192,7 +192,7 @@ For example, a register write of 1 to ``CTRL`` is ``0x1100_0001, 0x0000_0001``. 
 Registers
 ---------
 
-Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignored on write. Writes to an unmapped address are ignored, and reads of one return 0.
+Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignored on write, and values narrower than 32 bits read back without sign extension. Writes to an unmapped address are ignored, and reads of one return 0. The per-channel fields below are for the five channels built; with ``CHANNELS`` = 6 each is one bit wider.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +207,8 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
      - ``ID``
      - 31:0
      - read
-     - 0x4452_01NN
-     - identification; NN is ``CHANNELS``
+     - 0x4452_0105
+     - identification; the low byte is ``CHANNELS``
    * - 0x01
      - ``CTRL``
      - 0 ``RUN``
@@ -229,10 +229,10 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
      - apply the staged input correction at the next chirp start; reads 1 while pending
    * - 0x02
      - ``STATUS``
-     - 7:0 ``FLAG_ERROR``
+     - 4:0 ``FLAG_ERROR``
      - read, write 1 to clear
      - 0
-     - per channel: a mute ended on a word without its chirp flag
+     - bit n for channel n: a mute ended on a word without its chirp flag
    * -
      -
      - 8 ``PACKET_ERROR``
@@ -250,13 +250,13 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
      - 7:0
      - read
      - 0
-     - entry that the next commit uses
+     - entry that the next commit uses; 0 while ``FRAME_RESTART`` is pending
    * - 0x05
      - ``CHANNEL_STATE``
-     - 7:0 on, 15:8 muted
+     - 4:0 on, 12:8 muted
      - read
      - 0
-     - per channel, as committed
+     - bit n for channel n, as committed; all 0 while BIST runs
    * - 0x08
      - ``DC_I``
      - 11:0
@@ -290,20 +290,22 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
    * - 0x10
      - ``BIST_CTRL``
      - 0 ``START``
-     - write 1
+     - write 1, reads 0
      - 0
-     - start BIST; ignored while it runs
+     - start BIST and clear ``CTRL.RUN``; ignored while BIST runs
    * - 0x11
      - ``BIST_STATUS``
-     - 0 ``BUSY``, 1 ``DONE``, 2 ``FAIL``, 15:8 delay-line fail per channel, 23:16 table fail per channel
+     - 0 ``BUSY``, 1 ``DONE``, 2 ``FAIL``, 12:8 delay-line fail, 20:16 table fail (bit 8 + n and 16 + n for channel n)
      - read
      - 0
-     - ``DONE`` and the fail bits stay until the next start
+     - ``BUSY`` reads 1 from the start on. ``DONE`` and the fail bits stay until the next start, which clears them. Read the fail bits only with ``DONE`` set, because a read in the second cycle after a start still returns those of the previous run
 
-Register reads return the value after every earlier packet has been carried out.
+Register reads return the value after every earlier packet has been carried out. The value is taken in the cycle in which the parser takes the read's header, and the command bits count as pending from the write on, so a read right behind a write of ``CTRL.FRAME_RESTART`` returns 1 in bit 1, and one right behind ``BIST_CTRL.START`` returns ``BUSY`` set and ``DONE`` clear.
 
 Where requests meet
 -------------------
+
+Only the parser writes registers and requests table accesses, one packet at a time, so two host requests never meet. They meet the core's own accesses and BIST as below.
 
 .. list-table::
    :header-rows: 1
@@ -311,32 +313,34 @@ Where requests meet
    * - requests
      - outcome
    * - table write (from a table load) and the entry read for a chirp start, on one single-port table in one cycle
-     - the entry read goes first and the write follows in the next free cycle. The chirp gets the old entry if the write's packet ended close to the chirp start (within about ten cycles of ``clk``), else the new one: the order is free, but every channel named in the packet sees the same, because the packet writes all of them in one cycle
+     - the entry read goes first, and the write is granted in the next cycle without an entry read. A chirp start that stood at the ADC port in cycle t reads its entry in cycle t + 3, so it gets the new entry if the write was granted before that cycle and the old one otherwise. The last word of a load reaches the table about ten ``clk`` cycles after it is taken at the port (input register, FIFO synchronizers, parser), so seen from the host the order is free near a chirp start. Every channel named in the packet sees the same, because the packet writes all of them in one cycle
    * - table loads for one chirp's entries sent as several packets
      - each packet is atomic, but a chirp may fall between two packets and see some channels new and others old. Send all channels of a scene in one packet
-   * - register write to ``CTRL`` (``RUN``, ``FRAME_RESTART``) in the cycle of a commit
-     - every lane keeps a copy of ``RUN`` one cycle behind the register, so a commit uses the value from before a write that lands in its own cycle or the cycle before, and the write counts from the next commit. Seen from the host the order is free, and the effect is never partial
-   * - write of a staging coefficient or ``CORR_APPLY`` close to a chirp start
-     - the set applied is the whole staged set as it stood when the chirp start was seen, never a part of one write's effect on a sample; if the apply arrives after the chirp start it waits for the next one
+   * - table read and the entry read
+     - as for the write: the entry read goes first and the host read waits one cycle. A host read and an entry read in consecutive cycles do not disturb each other, because each has its own cycle in the read-capture register
    * - table read during a table load
-     - packets are carried out in order, so a read sent after a load returns the loaded entry; one sent before returns the old entry
-   * - table read or load and the entry read
-     - as for the write: the entry read goes first, the host access waits one cycle
+     - packets are carried out in order, so a read sent after a load returns the loaded entry, and one sent before returns the old entry
+   * - register write to ``CTRL`` (``RUN``, ``FRAME_RESTART``) in the cycle of a commit
+     - every lane keeps a copy of ``RUN`` one cycle behind the register, so a commit uses the value from before a write that lands in its own cycle or the cycle before, and the write counts from the next commit. A ``FRAME_RESTART`` that meets an entry read lets that read use the old index and makes the next commit use entry 0. Seen from the host the order is free, and the effect is never partial
+   * - write of a staging coefficient or ``CORR_APPLY`` close to a chirp start
+     - the set applied is the whole staged set as it stood when the chirp start was seen, never a part of one write's effect on a sample. An apply that arrives in the cycle of the chirp start or later waits for the next one
+   * - write 1 to a ``STATUS`` bit in the cycle in which its error is raised again
+     - the error wins and the bit stays set
    * - BIST start while traffic runs
-     - channel outputs fall to zero, commits stop, ``RUN`` clears; after ``DONE`` every entry reads as off, and channels return only after a table reload, ``FRAME_RESTART`` as needed and ``RUN``
+     - ``RUN`` clears with the start, channel outputs fall to zero, commits stop and ``CHANNEL_STATE`` reads 0. After ``DONE`` every entry reads as off, and channels return only after a table reload, ``FRAME_RESTART`` as needed and ``RUN``
    * - BIST start while BIST runs
      - ignored
    * - table read or load while BIST runs
-     - waits until BIST ends, then is carried out; later packets wait behind it
+     - waits until BIST ends, then is carried out. Later packets wait behind it
    * - register read or write while BIST runs
-     - carried out at once, unless a table access waits ahead of it
+     - carried out at once, unless a table access waits ahead of it. ``RUN`` can be set, but no commit takes place before BIST ends, and the first commits after it read zeros (channel off) until the tables are reloaded. ``CORR_APPLY`` still takes effect at the next chirp start, because the input stage keeps running
    * - packets during a reset of either domain
-     - ``cfg_in_ready`` is low; no word is taken after the reset takes hold
+     - ``cfg_in_ready`` is low, and no word is taken after the reset takes hold
    * - packet in progress at a core reset alone
-     - aborted; the framing drops its remaining words at the port, and the first word after them is taken as a header. Earlier packets still queued are lost whole. A read-back response not yet fully sent is lost
+     - aborted. The framing drops its remaining words at the port, and the first word after them is taken as a header. Earlier packets still queued are lost whole, and a read-back response not yet fully sent is lost
    * - packet in progress at a configuration reset alone
-     - aborted on both sides; a partly assembled table entry is discarded; the next word accepted is a header. Registers, tables and channels are unchanged
+     - aborted on both sides, and a partly assembled table entry is discarded. The next word accepted is a header. Registers, tables and channels are unchanged
    * - first word after a reset ends
      - taken as a header, or as the next word of an interrupted packet that the framing is dropping
    * - ``cfg_out_ready`` low (response back-pressure)
-     - responses wait in order; when the response FIFO is full the parser stops, the request FIFO fills and ``cfg_in_ready`` falls. No word is lost or reordered
+     - responses wait in order. When the response FIFO is full the parser stops, the request FIFO fills and ``cfg_in_ready`` falls. No word is lost or reordered
