@@ -15,6 +15,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 SRAM_VERILOG = os.path.join(PDK, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 STDCELL_VERILOG = os.path.join(PDK, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
 TYPICAL_LIBERTY = os.path.join(PLATFORM, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+TECH_LEF = os.path.join(PDK, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
 SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 SRAM_CORES = ["RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 OWN_MODELS = os.path.join(ROOT, "scripts", "own")
@@ -114,9 +115,9 @@ def regroup_ports(netlist):
         handle.write(header + body)
 
 
-def liberty_cells():
-    """Cell models from the typical Liberty, made once into build/own/cells."""
-    folder = os.path.join(OWN, "cells")
+def liberty_cells(folder=None):
+    """Cell models from the typical Liberty, made once into a folder (default build/own/cells)."""
+    folder = folder or os.path.join(OWN, "cells")
     cells = os.path.join(folder, "sg13g2_liberty_cells.v")
     if os.path.exists(cells) and os.path.getmtime(cells) > os.path.getmtime(TYPICAL_LIBERTY):
         return cells
@@ -175,15 +176,28 @@ DUMP_TOP = os.path.join("scripts", "own", "power_dump_tb.sv")
 DUMP_SCOPE = "power_dump_tb/tb/dut"
 
 
-def activity(database, runs, folder, period_ns="8.333"):
+def activity(database, runs, folder, period_ns="8.333", reuse=False):
     """VCDs of the bench's runs on the netlist of a database, each over the run's steady window.
-    Returns ({run: (vcd, log, text)}, errors); a VCD is reused while netlist and bench are unchanged."""
+    Returns ({run: (vcd, log, text)}, errors); a VCD is reused while netlist and bench are unchanged,
+    or with reuse as long as its run completed, whatever changed since."""
     errors = []
+    if reuse:
+        results = {}
+        for run_name in runs:
+            vcd = os.path.join(folder, run_name + ".vcd")
+            log = os.path.join(folder, run_name + ".log")
+            text = open(log).read() if os.path.exists(log) else ""
+            if not os.path.exists(vcd) or not os.path.exists(vcd + ".kept") or "DUMP end" not in text:
+                errors.append(f"no complete activity of run {run_name} in {folder} to reuse")
+            results[run_name] = (vcd, log, text)
+        print(f"note: activity reused from {folder} as it stands, without a check of netlist or bench", flush=True)
+        return results, errors
     error = export(database, folder)
     if error:
         return {}, [error]
     netlist = os.path.join(folder, "netlist.v")
-    sources = BENCH + [DUMP_TOP, netlist, liberty_cells(), os.path.join(OWN_MODELS, "sg13g2_slgcp_1.v")] \
+    cells = liberty_cells(os.path.join(folder, "cells"))
+    sources = BENCH + [DUMP_TOP, netlist, cells, os.path.join(OWN_MODELS, "sg13g2_slgcp_1.v")] \
         + sram_models()
     options = ["--trace", "--trace-underscore"]
     stamp = file_hash(sources) + " " + " ".join(options)
@@ -245,14 +259,15 @@ def window(text):
     return float(start.group(1)), float(end.group(1)), int(end.group(2)) - int(start.group(2))
 
 
-def run_openroad_power(database, vcd, scope, log, spef=None, clock_tree=False, ir=None):
-    """Power report (and optionally the drop) of one VCD; returns (exit code, seconds)."""
+def run_openroad_power(database, vcd, scope, log, spef=None, clock_tree=False, ir=None, instances=None):
+    """Power report (optionally per instance into a table, and the drop) of one VCD; returns
+    (exit code, seconds). The drop takes the layer resistances of ir["tech_lef"], by default the kit's."""
     env = dict(os.environ, POWER_DATABASE=database, POWER_ACTIVITY=vcd, POWER_SCOPE=scope,
                POWER_SDC=os.path.join("constraints", "drfm_func.sdc"), POWER_SPEF=spef or "",
-               POWER_CLOCK_TREE="1" if clock_tree else "0")
+               POWER_CLOCK_TREE="1" if clock_tree else "0", POWER_INSTANCES=instances or "")
     if ir:
         env.update(IR_DIR=ir["dir"], IR_SOURCES=ir["sources"], IR_PIN_UM=str(ir["pin_um"]),
-                   IR_VOLTS=str(ir["volts"]))
+                   IR_VOLTS=str(ir["volts"]), IR_TECH_LEF=ir.get("tech_lef", TECH_LEF))
     return run(["openroad", "-exit", "-no_init", "-threads", "1",
                 os.path.join(OWN_MODELS, "power_ir.tcl")], log, 3600, env=env)
 
@@ -288,9 +303,10 @@ def annotation(text):
     return int(annotated.group(1)), int(annotated.group(1)) + int(missing.group(1))
 
 
-def parasitics(database, given=None):
+def parasitics(database, given=None, folder=None):
     """SPEF for a database: the given file, one beside the database, or for a routed stage our own
-    extraction; None means estimates from placement. Returns (path or None, error or None)."""
+    extraction into folder (default build/own/STAGE); None means estimates from placement.
+    Returns (path or None, error or None)."""
     if given:
         return (given, None) if os.path.exists(given) else (None, f"no parasitics {given}")
     beside = os.path.splitext(database)[0] + ".spef"
@@ -299,7 +315,7 @@ def parasitics(database, given=None):
     name = stage_name(database)
     if name[:2].isdigit() and name[:2] < "11":
         return None, None
-    folder = os.path.join(OWN, name)
+    folder = folder or os.path.join(OWN, name)
     os.makedirs(folder, exist_ok=True)
     spef = os.path.join(folder, "drfm.spef")
     if os.path.exists(spef) and os.path.getmtime(spef) > os.path.getmtime(database):
