@@ -141,10 +141,10 @@ clean-flow:
 ci:
 	scripts/ci.sh
 
-# The project's own checks on the newest database: scan flush, four-state reset,
-# power of three workloads and static drop at 1.25 times the virus power
+# The project's own checks on the newest database: scan flush and chain order, four-state reset,
+# BIST with a planted memory fault, power of three workloads and static drop at 1.25 times the virus power
 OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
-.PHONY: own-requirements scan-shift reset-x power-compare ir-report own-checks
+.PHONY: own-requirements scan-shift reset-x bist-fault power-compare ir-report own-checks
 own-requirements:
 	python3 -m pip install -r scripts/requirements.txt
 scan-shift:
@@ -155,4 +155,6 @@ power-compare:
 	python3 scripts/power_compare.py $(OWN_DB)
 ir-report: power-compare
 	python3 scripts/ir_report.py $(OWN_DB)
-own-checks: scan-shift reset-x ir-report
+bist-fault:
+	python3 scripts/bist_fault.py $(OWN_DB)
+own-checks: scan-shift reset-x bist-fault ir-report

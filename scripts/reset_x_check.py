@@ -27,7 +27,10 @@ def main():
 
     tally = netsim.Tally("reset x check")
     stage = netsim.stage_name(args.netlist)
-    folder = args.out or os.path.join(netsim.OWN, stage, "reset_x" + ("_injected" if args.inject else ""))
+    folder = os.path.abspath(args.out) if args.out else \
+        os.path.join(netsim.OWN, stage, "reset_x" + ("_injected" if args.inject else ""))
+    if args.out:
+        netsim.OWN = os.path.dirname(folder)
     for path in [args.netlist] + ([args.inject] if args.inject else []):
         if not os.path.exists(path):
             tally.item(False, "inputs", f"no file {path}")

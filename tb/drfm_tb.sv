@@ -1,6 +1,85 @@
 // Chemnitz-DRFM top-level testbench, checked cycle by cycle against drfm_model_pkg
 `timescale 1ns/1ps
 
+// stuck-at cell for the bist_fault run
+package drfm_fault_pkg;
+  bit active = 1'b0;
+  bit in_table = 1'b0;
+  int channel = -1;
+  int address = 0;
+  int bit_index = 0;
+  bit value = 1'b0;
+  longint writes = 0;
+
+  // model instances found per channel
+  int delay_models [8] = '{default: 0};
+  int table_models [8] = '{default: 0};
+
+  // Channel of a macro from its instance path. The path reads g_channel[N].u_channel.u_delay_ram
+  // in the RTL and in the netlists alike, with a prefix on some netlist names.
+  function automatic int channel_of(string path, string ram);
+    string key;
+    string tail;
+    int number;
+    int position;
+    key = "g_channel[";
+    tail = {"].u_channel.", ram, ".u_macro"};
+    for (int start = 0; start + key.len() <= path.len(); start++) begin
+      if (path.substr(start, start + key.len() - 1) != key)
+        continue;
+      number = 0;
+      position = start + key.len();
+      while (position < path.len() && path.getc(position) >= "0" && path.getc(position) <= "9") begin
+        number = number * 10 + (path.getc(position) - "0");
+        position++;
+      end
+      if (position > start + key.len() && path.substr(position, position + tail.len() - 1) == tail)
+        return number;
+    end
+    return -1;
+  endfunction
+endpackage
+
+// One of these sits in every macro of the kit, bound below, and reaches the array of the kit's
+// behavioural model by its instance name. The cell is rewritten on every falling clock edge,
+// because Verilator cannot force an element of an unpacked array.
+module drfm_tb_delay_fault (input wire clock);
+  import drfm_fault_pkg::*;
+  int own_channel;
+
+  initial begin
+    own_channel = channel_of($sformatf("%m"), "u_delay_ram");
+    if (own_channel >= 0 && own_channel < 8)
+      delay_models[own_channel]++;
+  end
+
+  always @(negedge clock)
+    if (active && !in_table && channel == own_channel) begin
+      i_SRAM_2P_behavioral_bm_bist.mem_arr[address][bit_index] = value;
+      writes++;
+    end
+endmodule
+
+module drfm_tb_table_fault (input wire clock);
+  import drfm_fault_pkg::*;
+  int own_channel;
+
+  initial begin
+    own_channel = channel_of($sformatf("%m"), "u_table_ram");
+    if (own_channel >= 0 && own_channel < 8)
+      table_models[own_channel]++;
+  end
+
+  always @(negedge clock)
+    if (active && in_table && channel == own_channel) begin
+      i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index] = value;
+      writes++;
+    end
+endmodule
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist drfm_tb_delay_fault u_bist_fault (.clock(A_CLK));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist drfm_tb_table_fault u_bist_fault (.clock(A_CLK));
+
 module drfm_tb;
 
   import drfm_model_pkg::*;
@@ -2033,6 +2112,180 @@ module drfm_tb;
     expect_no_handshakes("configuration reset in scan mode");
   endtask
 
+  // Memory faults: one stuck cell at a time, each in a different SRAM, then a clean run. The
+  // status must name exactly the faulty memory, and the next start must clear it.
+  typedef struct {
+    string name;
+    bit in_table;
+    int channel;
+    int address;
+    int bit_index;
+    bit value;
+  } memory_fault_t;
+
+  memory_fault_t faults [$];
+
+  function automatic void add_fault(bit in_table, int channel, int address, int bit_index, bit value);
+    memory_fault_t fault;
+    fault.name = $sformatf("%s%0d", in_table ? "table" : "delay", channel);
+    fault.in_table = in_table;
+    fault.channel = channel;
+    fault.address = address;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    faults.push_back(fault);
+  endfunction
+
+  function automatic string fault_text(memory_fault_t fault);
+    string memory;
+    if (fault.in_table)
+      memory = "table";
+    else
+      memory = "delay line";
+    return $sformatf("%s %0d, word %0d bit %0d stuck at %0d", memory, fault.channel, fault.address,
+                     fault.bit_index, fault.value);
+  endfunction
+
+  // both ends of the address and data ranges, the unused top bits of the delay words, both values
+  function automatic void list_faults();
+    faults.delete();
+    add_fault(0, 0, 0, 0, 1'b1);
+    add_fault(0, 1, 511, 31, 1'b0);
+    add_fault(0, 2, 200, 30, 1'b1);
+    add_fault(0, 3, 77, 15, 1'b0);
+    add_fault(0, 4, 300, 29, 1'b1);
+    add_fault(1, 0, 255, 63, 1'b0);
+    add_fault(1, 1, 0, 0, 1'b1);
+    add_fault(1, 2, 128, 32, 1'b0);
+    add_fault(1, 3, 31, 47, 1'b1);
+    add_fault(1, 4, 254, 7, 1'b0);
+  endfunction
+
+  function automatic bit find_fault(string name, output memory_fault_t fault);
+    foreach (faults[f])
+      if (faults[f].name == name) begin
+        fault = faults[f];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic plant_fault(memory_fault_t fault);
+    int models;
+    models = fault.in_table ? drfm_fault_pkg::table_models[fault.channel]
+                            : drfm_fault_pkg::delay_models[fault.channel];
+    if (models != 1)
+      report_error($sformatf("%0d SRAM models found for %s, expected one", models, fault.name));
+    drfm_fault_pkg::in_table = fault.in_table;
+    drfm_fault_pkg::channel = fault.channel;
+    drfm_fault_pkg::address = fault.address;
+    drfm_fault_pkg::bit_index = fault.bit_index;
+    drfm_fault_pkg::value = fault.value;
+    drfm_fault_pkg::writes = 0;
+    drfm_fault_pkg::active = 1'b1;
+  endtask
+
+  // BIST leaves zeros, so the cell is cleared before it is let go
+  task automatic release_fault();
+    if (!drfm_fault_pkg::active)
+      return;
+    drfm_fault_pkg::value = 1'b0;
+    cycles(2);
+    drfm_fault_pkg::active = 1'b0;
+  endtask
+
+  task automatic bist_round(string label, bit [7:0] delay_failing, bit [7:0] table_failing,
+                            output bit [31:0] status);
+    longint started;
+    bit [31:0] expected_status;
+    started = cycle;
+    send_bist_start();
+    fence();
+    status = 32'h1;
+    cycles(6000);
+    while (status[0] && cycle < started + 14000) begin
+      read_value(REG_BIST_STATUS, status);
+      if (status[0])
+        cycles(250);
+    end
+    if (status[0] || !status[1]) begin
+      report_error($sformatf("%s: BIST not done after %0d cycles (BIST_STATUS %08h)", label, cycle - started,
+                             status));
+      return;
+    end
+    model_bist_finish();
+    expected_status = {8'h00, table_failing, delay_failing, 5'b0, |{delay_failing, table_failing}, 1'b1, 1'b0};
+    if (status != expected_status)
+      report_error($sformatf("%s: BIST_STATUS %08h, expected %08h", label, status, expected_status));
+    else
+      info($sformatf("%s: BIST_STATUS %08h as expected, done within %0d cycles of the start", label, status,
+                     cycle - started));
+  endtask
+
+  task automatic run_bist_fault();
+    string selected;
+    string planted_name;
+    memory_fault_t expected_faults [$];
+    memory_fault_t fault;
+    memory_fault_t planted;
+    bit plant;
+    bit [31:0] status;
+    bit [31:0] again;
+    stimulus = STIM_NOISE;
+    power_up();
+
+    // +fault=MEMORY runs one memory (delay0 to delay4, table0 to table4), all by default
+    list_faults();
+    if (!$value$plusargs("fault=%s", selected))
+      selected = "all";
+    if (selected == "all")
+      expected_faults = faults;
+    else if (find_fault(selected, fault))
+      expected_faults.push_back(fault);
+    else
+      report_error($sformatf("+fault=%s names no memory", selected));
+
+    // bad input for the run itself: +plant=none, or +plant=MEMORY to plant elsewhere than expected
+    if (!$value$plusargs("plant=%s", planted_name))
+      planted_name = "";
+
+    foreach (expected_faults[f]) begin
+      fault = expected_faults[f];
+      plant = 1;
+      planted = fault;
+      if (planted_name != "")
+        plant = find_fault(planted_name, planted);
+      if (!plant)
+        info($sformatf("bad input: no fault planted, %s expected to fail", fault.name));
+      else if (planted.name != fault.name)
+        info($sformatf("bad input: fault in %s, %s expected to fail", fault_text(planted), fault.name));
+      else
+        info($sformatf("fault in %s", fault_text(fault)));
+      if (plant)
+        plant_fault(planted);
+      bist_round(fault.name, fault.in_table ? 8'h00 : 8'(1 << fault.channel),
+                 fault.in_table ? 8'(1 << fault.channel) : 8'h00, status);
+      if (plant && drfm_fault_pkg::writes == 0)
+        report_error($sformatf("%s: the stuck cell was never written", planted.name));
+      release_fault();
+
+      // the result stays until the next start
+      cycles(200);
+      read_value(REG_BIST_STATUS, again);
+      if (again != status)
+        report_error($sformatf("%s: BIST_STATUS changed from %08h to %08h without a start", fault.name,
+                               status, again));
+    end
+
+    // clean run: every fail bit clears
+    bist_round("no fault", 8'h00, 8'h00, status);
+    config_begin();
+    reg_read(REG_BIST_STATUS);
+    reg_read(REG_CTRL);
+    reg_read(REG_CHANNEL_STATE);
+    config_end();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": begin watchdog_us = 150.0; run_workload(); end
@@ -2046,6 +2299,7 @@ module drfm_tb;
       "correction": begin watchdog_us = 100.0; run_correction(); end
       "backpressure": begin watchdog_us = 150.0; run_backpressure(); end
       "scan_reset": begin watchdog_us = 60.0; run_scan_reset(); end
+      "bist_fault": begin watchdog_us = 1500.0; run_bist_fault(); end
       default: begin
         $display("ERROR: unknown run %s", test_name);
         $display("BENCH FAIL");
