@@ -156,5 +156,6 @@ power-compare:
 ir-report: power-compare
 	python3 scripts/ir_report.py $(OWN_DB)
 bist-fault:
+	python3 scripts/bist_fault.py rtl
 	python3 scripts/bist_fault.py $(OWN_DB)
 own-checks: scan-shift reset-x bist-fault ir-report

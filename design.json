@@ -69,8 +69,7 @@
       "+test=cfg_reset",
       "+test=correction",
       "+test=backpressure",
-      "+test=scan_reset",
-      "+test=bist_fault"
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/specification.rst",

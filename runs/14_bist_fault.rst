@@ -172,6 +172,33 @@ tied low, the netlist form of the second surviving mutant, passes ``bist`` and f
     PASS bist           BENCH PASS, 0 errors, 4 s
     bist fault: 4 passed, 1 failed
 
+Outside sign-off's bench
+------------------------
+
+With the binding in ``tb/drfm_tb.sv`` and the run in the bench list, sign-off's design check failed::
+
+    fail bench/inside: 2 places where the bench reaches inside the design:
+         tb/drfm_tb.sv:80 bind RM_IHPSG13_2P_512x32_c2_bm_bist, tb/drfm_tb.sv:81 bind RM_IHPSG13_1P_256x64_c2_bm_bist
+
+The bench that sign-off builds may not reach inside the design, so the checkers and their ``bind``
+lines moved to ``tb/drfm_fault_probe.sv``, which only ``scripts/bist_fault.py`` compiles, and the
+run left the bench list. The script now builds the RTL as well (``python3 scripts/bist_fault.py
+rtl``) with our own clock-gate model and the kit's SRAM models, and ``make bist-fault`` runs it on
+the RTL and on the final database. On the RTL it reads::
+
+    PASS bist_fault     BENCH PASS, 0 errors, 11 BIST results as expected, 3 s
+    PASS bist           BENCH PASS, 0 errors, 1 s
+    PASS removed        bad input +fault=delay4 +plant=none: BENCH FAIL, the expected error seen
+    PASS moved          bad input +fault=table2 +plant=table1: BENCH FAIL, the expected error seen
+    bist fault: 4 passed, 0 failed
+
+The RTL starts from zero registers, as sign-off's bench does. With random starting values the delay
+lines' port collision assertion fired at 4 ns, before the first reset, since it is held off only
+while the core reset is asserted. That is a limit of the assertion, listed here and left as it is.
+
+Because the run is outside sign-off's bench, sign-off's mutant check still counts the two mutants on
+the fail bits as survivors. The own script shows the netlist form of one of them caught (above).
+
 What was not checked
 --------------------
 

@@ -128,6 +128,33 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 54.1%
+   * - `13 <13_power_ir_correlation.rst>`_
+     - own power by group and IR maps on run 12's 15_eco, with the kit's layer resistances
+     - own power and IR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.1%
+   * - `14 <14_bist_fault.rst>`_
+     - BIST fault run on RTL and on run 12's 15_eco netlist
+     - bench and gate level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.1%
+   * - `15 <15_scan_reset_final.rst>`_
+     - scan flush, chain order and four-state reset on run 12's 15_eco
+     - gate level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.1%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Memory fault run of the bench on a netlist: BIST must flag exactly the SRAM with the stuck cell
+# Memory fault run of the bench on the RTL or a netlist: BIST must flag exactly the SRAM with the stuck cell
 import argparse
+import json
 import os
 import re
 import shutil
@@ -11,7 +12,11 @@ import time
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "own"))
 import netsim  # noqa: E402
 
-SETTINGS = ["+verilator+seed+1", "+period_ns=8.333", "+verilator+rand+reset+2"]
+PROBE = "tb/drfm_fault_probe.sv"
+SETTINGS = ["+verilator+seed+1", "+period_ns=8.333"]
+# Netlists start from random register values, as the gate-level runs do. The RTL starts from zero,
+# as sign-off's bench does: its port collision assertion is not held off before the first reset.
+NETLIST_SETTINGS = ["+verilator+rand+reset+2"]
 
 # name, plusargs, error line that a bad input must raise (None for a run that must pass)
 RUNS = [
@@ -27,39 +32,46 @@ RUNS = [
 def main():
     parser = argparse.ArgumentParser(description="Stuck SRAM cells against the BIST fail bits, on a netlist")
     parser.add_argument("netlist", nargs="?", default=netsim.newest_database(),
-                        help="database (.odb) or netlist (.v) of drfm")
+                        help="database (.odb) or netlist (.v) of drfm, or 'rtl' for the design's sources")
     parser.add_argument("--out", help="work folder (default build/own/STAGE/bist_fault)")
     args = parser.parse_args()
     os.chdir(netsim.ROOT)
 
     tally = netsim.Tally("bist fault")
-    stage = netsim.stage_name(args.netlist)
+    rtl = args.netlist == "rtl"
+    stage = "rtl" if rtl else netsim.stage_name(args.netlist)
     folder = os.path.abspath(args.out or os.path.join(netsim.OWN, stage, "bist_fault"))
     if args.out:
         netsim.OWN = os.path.dirname(folder)
-    if not os.path.exists(args.netlist):
+    if not rtl and not os.path.exists(args.netlist):
         tally.item(False, "inputs", f"no file {args.netlist}")
         tally.finish()
-
-    # Netlist
     os.makedirs(folder, exist_ok=True)
-    netlist = os.path.join(folder, "netlist.v")
-    if args.netlist.endswith(".odb"):
-        error = netsim.export(args.netlist, folder)
-        if error:
-            tally.item(False, "export", error)
-            tally.finish()
-    else:
-        shutil.copyfile(args.netlist, netlist)
-        netsim.regroup_ports(netlist)
-    with open(netlist) as handle:
-        macros = len(re.findall(r"^\s*RM_IHPSG13_\w+\s", handle.read(), re.M))
-    if not tally.item(macros == 10, "netlist", f"{macros} SRAM macros in {args.netlist}"):
-        tally.finish()
 
-    # Bench on the netlist, rebuilt only when a source changes
-    sources = netsim.BENCH + [netlist, netsim.liberty_cells(),
-                              os.path.join(netsim.OWN_MODELS, "sg13g2_slgcp_1.v")] + netsim.sram_models()
+    # The design: its RTL as the bench list gives it, or the netlist with cells from Liberty
+    if rtl:
+        with open("design.json") as handle:
+            design = json.load(handle)["files"]
+        sources = netsim.BENCH + [PROBE] + design + [os.path.join(netsim.OWN_MODELS, "sg13g2_slgcp_1.v")] \
+            + netsim.sram_models()
+    else:
+        netlist = os.path.join(folder, "netlist.v")
+        if args.netlist.endswith(".odb"):
+            error = netsim.export(args.netlist, folder)
+            if error:
+                tally.item(False, "export", error)
+                tally.finish()
+        else:
+            shutil.copyfile(args.netlist, netlist)
+            netsim.regroup_ports(netlist)
+        with open(netlist) as handle:
+            macros = len(re.findall(r"^\s*RM_IHPSG13_\w+\s", handle.read(), re.M))
+        if not tally.item(macros == 10, "netlist", f"{macros} SRAM macros in {args.netlist}"):
+            tally.finish()
+        sources = netsim.BENCH + [PROBE, netlist, netsim.liberty_cells(),
+                                  os.path.join(netsim.OWN_MODELS, "sg13g2_slgcp_1.v")] + netsim.sram_models()
+
+    # Bench, rebuilt only when a source changes
     stamp = netsim.file_hash(sources)
     stamp_file = os.path.join(folder, "build.stamp")
     build = os.path.join(folder, "verilator")
@@ -73,7 +85,7 @@ def main():
             tally.item(False, "build", f"Verilator build failed after {seconds:.0f} s:\n"
                        + netsim.tail(os.path.join(build, "build.log")))
             tally.finish()
-        print(f"note: Verilator build of the bench on the netlist took {seconds:.0f} s", flush=True)
+        print(f"note: Verilator build of the bench on the {stage} design took {seconds:.0f} s", flush=True)
         with open(stamp_file, "w") as handle:
             handle.write(stamp + "\n")
 
@@ -82,7 +94,7 @@ def main():
     for name, plusargs, _ in RUNS:
         log = os.path.join(folder, name + ".log")
         handle = open(log, "w")
-        command = [binary] + plusargs + SETTINGS
+        command = [binary] + plusargs + SETTINGS + ([] if rtl else NETLIST_SETTINGS)
         handle.write(" ".join(command) + "\n")
         handle.flush()
         pending[name] = (subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=netsim.ROOT),
