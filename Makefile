@@ -77,18 +77,20 @@ gds: final
 	$(call stage,12_picture,$(FLOW_OUT)/12_final.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout.png,$(PICTURE) -rd gds=$(FLOW_OUT)/12_final.gds -rd png=$(FLOW_OUT)/reports/layout.png)
 
 # Scripted ECO on the routed database, and its GDS
-# The first round repairs on the routed block's extraction; the second reads its own extraction
-# again and only sizes, so that each buffer the first one added is judged on its routed wire
+# The first round repairs on the routed block's extraction. The second and third read their input's
+# extraction again and only size, so that each buffer the first one added is judged on its routed
+# wire: in run 16 the second round left a new buffer 30 fF over its limit and setup 0.16 ns short.
 eco: gds
 	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
 	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
-	$(call stage,14_gds,$(FLOW_OUT)/14_eco.def $(STREAM),$(FLOW_OUT)/14_eco.gds,sh $(STREAM) $(FLOW_OUT)/14_eco.def $(FLOW_OUT)/14_eco.gds)
-	$(call stage,14_picture,$(FLOW_OUT)/14_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/14_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
+	$(call stage,15_eco,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/15_eco.odb,env ECO_INPUT=14_eco ECO_OUTPUT=15_eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,15_gds,$(FLOW_OUT)/15_eco.def $(STREAM),$(FLOW_OUT)/15_eco.gds,sh $(STREAM) $(FLOW_OUT)/15_eco.def $(FLOW_OUT)/15_eco.gds)
+	$(call stage,15_picture,$(FLOW_OUT)/15_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/15_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
 
 # Hand-off views of the ECO'd block; each Liberty corner and each SDC mode in a session of its own,
 # then a fresh session that reads the views back alone
 VIEWS := build/views
-VIEW_STAGE := 14_eco
+VIEW_STAGE := 15_eco
 VIEW_ENV := FLOW_VIEW_STAGE=$(VIEW_STAGE) FLOW_VIEWS=$(VIEWS)
 VIEW_FILES := $(VIEWS)/drfm.lef $(VIEWS)/drfm.v $(VIEWS)/drfm_slow.lib $(VIEWS)/drfm_typical.lib $(VIEWS)/drfm_fast.lib \
 	$(VIEWS)/drfm_slow.spef $(VIEWS)/drfm_typical.spef $(VIEWS)/drfm_fast.spef
@@ -104,13 +106,13 @@ views: eco
 	$(call stage,views_check_shift,$(VIEW_FILES) $(VIEWS)/drfm_shift.sdc $(FLOW_OUT)/reports/views_shift.txt $(COMMON) flow/sdc_view.tcl,$(FLOW_OUT)/logs/views_check_shift.log,env $(VIEW_ENV) FLOW_MODE=shift FLOW_VIEW_CHECK=1 $(OPENROAD) flow/sdc_view.tcl)
 
 clock-report: eco
-	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/14_eco.odb openroad -exit -no_init scripts/clock_report.tcl
+	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl
 
 # Everything from the sources, then sign-off and the project's own checks
 signoff: views
 	signoff run signoff/drfm.toml --out build/signoff/full -j 8; status=$$?; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/14_eco.odb openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	$(MAKE) own-requirements own-checks || status=1; \
 	exit $$status
 
@@ -143,7 +145,7 @@ ci:
 
 # The project's own checks on the newest database: scan flush and chain order, four-state reset,
 # BIST with a planted memory fault, power of three workloads and static drop at 1.25 times the virus power
-OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
+OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/15_eco.odb $(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
 .PHONY: own-requirements scan-shift reset-x bist-fault power-compare ir-report own-checks
 own-requirements:
 	python3 -m pip install -r scripts/requirements.txt

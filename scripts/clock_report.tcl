@@ -1,5 +1,5 @@
 # Clock tree skew at the register leaves and SRAM clock offset, one corner a session
-set database [expr {[info exists ::env(CLOCK_REPORT_DATABASE)] ? $::env(CLOCK_REPORT_DATABASE) : "build/flow/14_eco.odb"}]
+set database [expr {[info exists ::env(CLOCK_REPORT_DATABASE)] ? $::env(CLOCK_REPORT_DATABASE) : "build/flow/15_eco.odb"}]
 set corner_names {slow typical fast}
 set sram_window {-0.7 -0.3}
 set skew_budget 0.8

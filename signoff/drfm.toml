@@ -8,7 +8,7 @@ patience = 2
 # A run on another build folder or stage: -D flow=build/release -D stage=12_final
 [vars]
 flow = "build/flow"
-stage = "14_eco"
+stage = "15_eco"
 
 [files]
 synth = "$flow/01_synth.v"
