@@ -1,7 +1,7 @@
 Chemnitz-DRFM integration notes
 ===============================
 
-Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 12 (``15_eco``), and from the views written from it.
+Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 16 (``15_eco``), and from the views written from it, except where a table names run 12.
 
 Outline and layers
 ------------------
@@ -96,42 +96,42 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      - pin capacitance (pF)
    * - ``clk``
      - slow
-     - 2.590
-     - 2.894
-     - 1.870 / 3.154
-     - 0.187
+     - 2.675
+     - 3.011
+     - 1.895 / 3.072
+     - 0.215
    * - ``clk``
      - typical
-     - 1.686
-     - 1.847
-     - 1.226 / 2.142
-     - 0.173
+     - 1.742
+     - 1.919
+     - 1.253 / 2.081
+     - 0.198
    * - ``clk``
      - fast
-     - 1.187
-     - 1.273
-     - 0.871 / 1.568
-     - 0.159
+     - 1.228
+     - 1.320
+     - 0.897 / 1.513
+     - 0.181
    * - ``cfg_clk``
      - slow
-     - 1.154
-     - 1.564
-     - 1.035 / 1.190
-     - 0.361
+     - 0.973
+     - 1.340
+     - 0.928 / 1.073
+     - 0.283
    * - ``cfg_clk``
      - typical
-     - 0.803
-     - 1.010
-     - 0.730 / 0.832
-     - 0.325
+     - 0.671
+     - 0.857
+     - 0.635 / 0.756
+     - 0.256
    * - ``cfg_clk``
      - fast
-     - 0.594
-     - 0.702
-     - 0.545 / 0.619
-     - 0.289
+     - 0.495
+     - 0.589
+     - 0.464 / 0.569
+     - 0.228
 
-The register arrivals on ``clk`` spread over 0.98 ns at the slow corner, which the block's own timing accounts for.
+The register arrivals on ``clk`` spread over 0.68 ns at the slow corner and 0.40 ns at fast (the project's clock report), which the block's own timing accounts for.
 
 Port budgets
 ------------
@@ -238,7 +238,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-The whole sign-off of ``15_eco`` ends open, not signed off: 28 checks pass and two stay open.
+The block is not signed off. The whole sign-off of ``15_eco`` in run 16 fails on one setup path and one fanout item, both listed as open with their figures in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -246,24 +246,30 @@ The whole sign-off of ``15_eco`` ends open, not signed off: 28 checks pass and t
    * - item
      - status
      - figure
-   * - setup and hold, both modes, three corners
+   * - setup, both modes, three corners
+     - open
+     - -0.052 ns on 1 of 12,508 endpoints (``func``, slow), met at typical and fast
+   * - hold, both modes, three corners
      - signed off
-     - setup +0.083 ns (``func``, slow), hold +0.088 ns (``shift``, fast)
+     - +0.057 ns worst (fast)
    * - DRC, LVS, antenna, routing
      - signed off
      - 0 markers. The SRAMs are black boxes, and the kit's extra DRC rules were not run
-   * - electrical rules
+   * - slew and capacitance
+     - signed off
+     - no pin over its limit at any corner
+   * - fanout
      - open
-     - 7 pins over the slew limit at slow (worst 3.07 ns against 2.51), 18 pins over the capacitance limit at slow, 9 at typical, 4 at fast
+     - one buffer drives 12 loads against 8
    * - clock slew
-     - open
-     - 4 of 5,616 register clock pins over 150 ps at typical (worst 292 ps)
+     - signed off
+     - 69 ps worst at typical against 150
    * - power
      - estimate
-     - 148.7 mW, of which clock 37.4 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAM share rests on the kit's typical Liberty
+     - 149.4 mW, of which clock 38.5 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAM share rests on the kit's typical Liberty
    * - static drop
-     - estimate, disputed
-     - 0.33% (3.97 mV) from sign-off, against 2.17% (26.0 mV) on ``VSS`` and 0.74% on ``VDD`` at virus power from the block's own analysis. The cause of the gap is not found, and the own figure exceeds the budget
+     - signed off at typical
+     - 0.164% (1.97 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (run 16's record)
    * - current density
      - not checked
      -
@@ -291,7 +297,7 @@ Hand-off views
    * - ``drfm_func.sdc``, ``drfm_shift.sdc``
      - constraints of each mode, for the netlist with the kit's Liberty
 
-The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view is the latest path at its corner. The earliest output change comes sooner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load.
+The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view is the latest path at its corner. The earliest output change comes sooner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 12's ``15_eco``, and were not measured again on run 16.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +318,7 @@ The kit's extraction rules hold one process corner, so the slow and fast SPEF ar
      - 1.796
      - 1.230
 
-The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of ``15_eco`` the SDC files give the slack of the project's constraints read in the same way to within 0.5 ps. Against sign-off they differ where a port path is the worst:
+The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 12's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way to within 0.5 ps. Against sign-off they differ where a port path is the worst:
 
 .. list-table::
    :header-rows: 1

@@ -155,7 +155,18 @@ configuration names the make target and what differed from the row above.
      - n/a
      - n/a
      - 54.1%
+   * - `16 <16_closure_layout.rst>`_
+     - ``make signoff`` from empty: stripe pair clear of the table keep-out, capture registers under
+       their pins, per-corner estimate RC, upper-net leaf buffers, clock balance on global route, a
+       repair and two sizing ECO rounds, whole ``signoff run`` on 15_eco
+     - sign-off
+     - -0.052
+     - -0.052
+     - +0.057 (fast)
+     - 0
+     - 0 (main deck)
+     - 54.0%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11 and 12 start from the frozen RTL.
+committed with them. Runs 11, 12 and 16 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.

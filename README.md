@@ -6,34 +6,39 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-The block is **not signed off**. The last whole `signoff run` (run 12 in `runs/`, on `15_eco`, built from an empty folder from the sources of commit b4f781d; later commits change only documents, records and pending rows) ends SIGNOFF OPEN (28 passed; open: clocks, electrical): setup and hold are met in both modes at every corner, DRC, LVS, antenna, power and IR pass, and three items stay open in `signoff/pending` with their figures: 7 slew and 18 capacitance pins over their limits at slow, and 4 register clock pins at 292 ps of slew against 150 at typical. The project's own IR script fails on VSS (below), and the own clock report finds 6 of 10 SRAM clock offsets outside their window; both are open rows too. RTL freeze is declared: later RTL changes need a reason from a report, a review or a failing test.
+The block is **not signed off**. The last build (run 16 in `runs/`) started `make signoff` from an empty folder, was stopped after the second ECO round came out 0.164 ns short, and ran `make signoff` again on the same folder once a third round had been added. No stamp was renewed by hand, and every stage's inputs equal those of commit b14b8b5. The whole `signoff run` on `15_eco` ends SIGNOFF OPEN (28 passed; open: slack, electrical). Setup misses by 0.052 ns on one endpoint at slow, and one buffer drives 12 loads against a fanout limit of 8; both stay in `signoff/pending` with their figures. Everything else passes: hold in both modes at every corner, slew and capacitance, clock slew, DRC, LVS, antenna, power, IR and the run record. RTL freeze is declared, and later RTL changes need a reason from a report, a review or a failing test.
 
-What is left out or not judged: the kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells, as at a release; on this die they ran past 80 minutes in run 06), current density and the drop at the slow corner are not judged, and the SRAMs have a typical Liberty view only, so their power is an estimate.
+The project's own clock report fails: register skew meets its 0.8 ns budget at slow (0.684 ns) but misses the scaled budget at fast, and 4 of 10 SRAM clock offsets at slow and 6 at fast lie outside their window. It is listed in `signoff/pending` as `clock_report`. The own IR analysis agrees with sign-off's once it is given the kit's layer resistances (run 13), and it passes.
+
+What is left out or not judged: the kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells, as at a release; on this die they ran past 80 minutes in run 06), current density and the drop at the slow corner are not judged, and the SRAMs have a typical Liberty view only, so their power is an estimate. The release run (`signoff run --release`) was not made, since the block is not signed off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, core | 120 MHz at slow (1.08 V, 125 C) | met: setup slack +0.083 ns in func at slow | sign-off, run 12 |
-| clock, configuration | 60 MHz | met | sign-off, run 12 |
-| hold, both modes, every corner | met | met, +0.088 ns worst | sign-off, run 12 |
-| slew and capacitance | Liberty's and the SRAMs' limits | 7 slew and 18 capacitance pins over at slow, 9 and 4 capacitance pins at typical and fast (open) | sign-off, run 12 |
-| clock slew | 150 ps at typical | 292 ps on 4 of 5,616 register clock pins (open) | sign-off, run 12 |
-| clock tree, own measure | SRAM clocks about 0.5 ns ahead of the register mean (-0.7 to -0.3 ns at slow) | 4 of 10 SRAMs inside the window; delay lines of channels 0, 1 and 3 at -0.70 to -0.77 ns, tables of channels 0, 1 and 4 at -0.03 to -0.28 ns (open); register skew 1.027 ns at slow, 0.584 ns at fast | `scripts/clock_report.tcl` on 15_eco, run 12 |
-| throughput | 120 MS/s | 120.0 MS/s | bench `test=workload`, sign-off run 12 |
-| latency at smallest coarse delay | at most 17 cycles | 16 cycles | bench `test=latency`, sign-off run 12 |
-| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists passes | sign-off bench and gatesim, run 12 |
-| coverage | 90% lines and branches | 99.7% lines (641 of 643), 99.6% branches (273 of 274) | sign-off coverage, run 12 |
-| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | sign-off mutants, run 12 |
-| cells | planned 32,000, at most 1.5 times the limit's setting | 67,326 logic cells (70,968 synthesized with buffers and ties), 84,361 placed | sign-off size and placement, run 12 |
-| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.1% | sign-off placement, run 12 |
-| power, virus | the workload with the most power | 148.7 mW at the typical corner | sign-off power, run 12 |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.33% (3.97 mV), fed over the five TopMetal1 pin stripes per rail | sign-off ir, run 12 |
-| virus draws the most | virus above the chirp workload and BIST | virus 152.4 mW, chirp workload 144.1 mW, BIST 71.3 mW | `scripts/power_compare.py` on 15_eco, run 12 |
-| own IR at 1.25 times virus power | 2% (24 mV) | VDD 11.2 mV (pass); VSS 32.5 mV, fails (open, see below) | `scripts/ir_report.py` on 15_eco, run 12 |
-| DRC, LVS | clean | DRC 0 markers in the main deck, LVS pass | sign-off, run 12 |
-| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed | `scripts/scan_shift.py` on 15_eco |
-| no unknown output after reset | none | none, on all five control and data output groups | `scripts/reset_x_check.py` on 15_eco |
+| clock, core | 120 MHz at slow (1.08 V, 125 C) | missed by 0.052 ns on 1 of 12,508 endpoints (open) | sign-off, run 16 |
+| clock, configuration | 60 MHz | met | sign-off, run 16 |
+| hold, both modes, every corner | met | met, +0.057 ns worst (fast) | sign-off, run 16 |
+| slew and capacitance | Liberty's and the SRAMs' limits | met at every corner | sign-off, run 16 |
+| fanout | 8 | 12 on one buffer (open) | sign-off, run 16 |
+| clock slew | 150 ps at typical | 69 ps worst | sign-off, run 16 |
+| register clock skew | 0.8 ns at slow, scaled to 0.351 ns at fast | 0.684 ns at slow, 0.403 ns at fast (open) | `scripts/clock_report.tcl` on 15_eco, run 16 |
+| SRAM clock lead | -0.7 to -0.3 ns from the register mean at slow, scaled at fast | 6 of 10 inside at slow, 4 of 10 at fast (open) | `scripts/clock_report.tcl` on 15_eco, run 16 |
+| throughput | 120 MS/s | 120.0 MS/s | bench `test=workload`, sign-off run 16 |
+| latency at smallest coarse delay | at most 17 cycles | 16 cycles | bench `test=latency`, sign-off run 16 |
+| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists passes | sign-off bench and gatesim, run 16 |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, run 16 |
+| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | sign-off mutants, run 16 |
+| cells | planned 32,000, corrected to 67,000 at synthesis | 67,326 logic cells, 84,351 placed | sign-off size and placement, run 16 |
+| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.0% | sign-off placement and goals, run 16 |
+| power, virus | the workload with the most power | 149.4 mW at the typical corner (clock tree 38.5, SRAMs 49.7, estimate) | sign-off power, run 16 |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.164% (1.97 mV), fed over the five TopMetal1 pin stripes per rail | sign-off ir, run 16 |
+| virus draws the most | virus above the chirp workload and BIST | virus 153.4 mW, chirp workload 145.3 mW, BIST 72.3 mW, by group in run 16's record | `scripts/power_compare.py` on 15_eco, run 16 |
+| own IR at 1.25 times virus power | 2% (24 mV) on both rails | VDD 2.47 mV, VSS 2.40 mV (VSS 5.04 mV on run 12's layout) | `scripts/ir_report.py` on 15_eco, run 16 |
+| DRC, LVS, antenna | clean | 0 markers in the main deck, LVS and antenna pass | sign-off, run 16 |
+| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed and its length checked | `scripts/scan_shift.py` on 15_eco, run 16 |
+| no unknown output after reset | none | none, on all five control and data output groups | `scripts/reset_x_check.py` on 15_eco, run 16 |
+| memory BIST | a planted fault flags its memory alone | every SRAM in turn, on the RTL and on 15_eco | `scripts/bist_fault.py`, run 16 |
 
-The project's own IR script (`scripts/ir_report.py`, OpenROAD's static analysis fed over the same pins) fails on VSS: 25.98 mV at 152.37 mW of virus power, 32.48 mV at 1.25 times against 24 mV, while sign-off's ir check reads 0.33% (3.97 mV) on the worst net. The two disagree by a factor of six on VSS and of two on VDD (8.93 mV), and the cause of that gap is not found. The own map (`runs/ir_virus.png`) puts the VSS hot spots at the west edge of each scenario table, over the table's height: the core grid's VSS tap stripe at x = 1,742 um lies inside the table's 10 um halo, which keeps it out of the rows beside the table, so their VSS rails are fed from the stripe 132 um farther west, while the VDD stripe at x = 1,726 um stays. This is listed as an open own item in `signoff/pending`; the grid fix (tap stripes clear of every macro halo) needs a new layout.
+The own power and IR figures of run 16 are in its record, next to those of run 12 (`runs/ir_virus.png` and `runs/ir_workload.png` are the maps of `15_eco`).
 
 This is a flat block, so there is one level and no flat-timing script. IR drop is taken from the block's supply pins, the five full-height TopMetal1 tap stripes of each rail that the chip's TopMetal2 straps cover, as the specification describes.
 
@@ -55,7 +60,7 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check (`scripts/check_floorplan.tcl`). It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (two repair rounds and a third that only sizes drivers) and the hand-off views, then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush, four-state reset check, power of three workloads and IR drop with maps, which need matplotlib from `scripts/requirements.txt`; on 15_eco the IR script fails on VSS, as listed above). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (a repair round and two rounds that only size drivers) and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, and an SDC for each mode that stands alone), then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush and chain order, four-state reset check, BIST with a planted memory fault on the RTL and the final netlist, power of three workloads by group and IR drop with maps, which need matplotlib and NumPy from `scripts/requirements.txt`). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
 
 ## Tools
 
