@@ -4,9 +4,9 @@ Run 14: memory faults against the BIST fail bits
 Configuration: the bench's new run ``+test=bist_fault`` on the RTL, built with sign-off's bench
 command line in a work folder of our own, and on the netlist of ``15_eco`` twice, once with
 sign-off's gate-level command line (its flattened netlist of ``15_eco`` and its model file, read in
-place) and once with ``python3 scripts/bist_fault.py /var/cache/drfm-run12/flow/15_eco.v --out
+place) and once with ``python3 scripts/bist_fault.py FLOW/15_eco.v --out
 ...``. The bench run ``+test=bist`` was repeated in every build, and on the RTL all eleven other
-runs as well.
+runs as well. ``FLOW`` stands for run 12's flow folder.
 
 The existing ``bist`` run starts BIST on healthy memories, so it only sees fail bits that rise when
 they should not. A fail bit that never rises went unseen, and sign-off's mutant check left two such

@@ -1,10 +1,10 @@
 Run 15: scan flush, chain order and four-state reset on 15_eco
 ==============================================================
 
-Configuration: ``python3 scripts/scan_shift.py /var/cache/drfm-run12/flow/15_eco.odb --out ...``
-and ``python3 scripts/reset_x_check.py /var/cache/drfm-run12/flow/15_eco.odb --out ...``, both on
+Configuration: ``python3 scripts/scan_shift.py FLOW/15_eco.odb --out ...``
+and ``python3 scripts/reset_x_check.py FLOW/15_eco.odb --out ...``, both on
 the ECO'd database that sign-off judged last. With ``--out`` the cell models read from the typical
-Liberty are now made beside the work folder, so neither script writes into ``build/``.
+Liberty are now made beside the work folder, so neither script writes into ``build/``. ``FLOW`` stands for run 12's flow folder.
 
 The scan script now compares each chain's length in the database with the number of shift edges
 the simulation needs to carry the marker from ``scan_in`` to ``scan_out``, and with the flow's
@@ -48,7 +48,7 @@ shifts through exactly as many flops as the database and the stitching report gi
 
     PASS coverage       5616 of 5616 scan flops of the netlist on a chain
     PASS order          5616 flops listed in .../scan/scan_chain_order.txt
-    PASS stitching      every chain length as stitched (/var/cache/drfm-run12/flow/reports/scan_chains.txt)
+    PASS stitching      every chain length as stitched (FLOW/reports/scan_chains.txt)
     PASS chain 8        cfg_clk, pattern seen after 361 edges, every bit as shifted in from edge 361 on
     PASS length 8       361 shift edges from scan_in[8] to scan_out[8], 361 flops in the database
     scan shift: 22 passed, 0 failed
