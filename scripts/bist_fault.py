@@ -4,7 +4,6 @@ import argparse
 import json
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -56,14 +55,10 @@ def main():
             + netsim.sram_models()
     else:
         netlist = os.path.join(folder, "netlist.v")
-        if args.netlist.endswith(".odb"):
-            error = netsim.export(args.netlist, folder)
-            if error:
-                tally.item(False, "export", error)
-                tally.finish()
-        else:
-            shutil.copyfile(args.netlist, netlist)
-            netsim.regroup_ports(netlist)
+        error = netsim.netlist_into(args.netlist, folder)
+        if error:
+            tally.item(False, "export", error)
+            tally.finish()
         with open(netlist) as handle:
             macros = len(re.findall(r"^\s*RM_IHPSG13_\w+\s", handle.read(), re.M))
         if not tally.item(macros == 10, "netlist", f"{macros} SRAM macros in {args.netlist}"):

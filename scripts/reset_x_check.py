@@ -3,7 +3,6 @@
 import argparse
 import os
 import re
-import shutil
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "own"))
@@ -39,14 +38,10 @@ def main():
     # Netlist
     os.makedirs(folder, exist_ok=True)
     netlist = os.path.join(folder, "netlist.v")
-    if args.netlist.endswith(".odb"):
-        error = netsim.export(args.netlist, folder)
-        if error:
-            tally.item(False, "export", error)
-            tally.finish()
-    else:
-        shutil.copyfile(args.netlist, netlist)
-        netsim.regroup_ports(netlist)
+    error = netsim.netlist_into(args.netlist, folder)
+    if error:
+        tally.item(False, "export", error)
+        tally.finish()
 
     # Icarus; the cells from Liberty keep the flops free of races behind a clock tree
     if args.kit_models:

@@ -84,6 +84,16 @@ def export(database, folder, edit=None):
     return None
 
 
+def netlist_into(path, folder):
+    """folder/netlist.v from a database or from a netlist file. Returns an error text or None."""
+    if path.endswith(".odb"):
+        return export(path, folder)
+    os.makedirs(folder, exist_ok=True)
+    shutil.copyfile(path, os.path.join(folder, "netlist.v"))
+    regroup_ports(os.path.join(folder, "netlist.v"))
+    return None
+
+
 def regroup_ports(netlist):
     """The database keeps bus ports as escaped bits (\\adc_i[3] ); the benches connect whole buses."""
     with open(netlist) as handle:
