@@ -6,7 +6,7 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-The block is **not signed off**. The last build (run 16 in `runs/`) started `make signoff` from an empty folder, was stopped after the second ECO round came out 0.164 ns short, and ran `make signoff` again on the same folder once a third round had been added. No stamp was renewed by hand, and every stage's inputs equal those of commit b14b8b5. The whole `signoff run` on `15_eco` ends SIGNOFF OPEN (28 passed; open: slack, electrical). Setup misses by 0.052 ns on one endpoint at slow, and one buffer drives 12 loads against a fanout limit of 8; both stay in `signoff/pending` with their figures. Everything else passes: hold in both modes at every corner, slew and capacitance, clock slew, DRC, LVS, antenna, power, IR and the run record. RTL freeze is declared, and later RTL changes need a reason from a report, a review or a failing test.
+The block is **not signed off**. The last build (run 16 in `runs/`) started `make signoff` from an empty folder, was stopped after the second ECO round came out 0.164 ns short, and ran `make signoff` again on the same folder once a third round had been added. No stamp was renewed by hand, and every stage's inputs equal those of commit b14b8b5. The whole `signoff run` on `15_eco` ends SIGNOFF OPEN (28 passed; open: slack, electrical). Setup misses by 0.052 ns on one endpoint at slow, and one buffer drives 12 loads against a fanout limit of 8; both stay in `signoff/pending` with their figures. A trial on a copy of `15_eco` that put a buffer beside each slow-edged driver reached +0.175 ns of setup and +0.100 ns of hold; that step is not yet in the flow (run 16's record). Everything else passes: hold in both modes at every corner, slew and capacitance, clock slew, DRC, LVS, antenna, power, IR and the run record. RTL freeze is declared, and later RTL changes need a reason from a report, a review or a failing test.
 
 The project's own clock report fails: register skew meets its 0.8 ns budget at slow (0.684 ns) but misses the scaled budget at fast, and 4 of 10 SRAM clock offsets at slow and 6 at fast lie outside their window. It is listed in `signoff/pending` as `clock_report`. The own IR analysis agrees with sign-off's once it is given the kit's layer resistances (run 13), and it passes.
 
