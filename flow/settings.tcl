@@ -82,7 +82,7 @@ set clock_buffer_distance 100
 set sram_clock_lead 0.5
 set sram_clock_reach 250.0
 set sram_clock_tolerance 0.1
-set clock_leaf_spread 0.6
+set clock_leaf_spread 0.45
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_buffer sg13g2_buf_2
 set clock_gate_step 0.12
