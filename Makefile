@@ -77,13 +77,14 @@ gds: final
 	$(call stage,12_picture,$(FLOW_OUT)/12_final.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout.png,$(PICTURE) -rd gds=$(FLOW_OUT)/12_final.gds -rd png=$(FLOW_OUT)/reports/layout.png)
 
 # Scripted ECO on the routed database, and its GDS
-# The first round repairs on the routed block's extraction. The second and third read their input's
-# extraction again and only size, so that each buffer the first one added is judged on its routed
-# wire: in run 16 the second round left a new buffer 30 fF over its limit and setup 0.16 ns short.
+# Three rounds of one recipe, each on its input's extraction: drivers sized, slow-edged drivers
+# given a buffer beside them, fanout split, SRAM clocks delayed into their window, hold repaired.
+# No round adds a buffer that a net's routed wire can't judge: in run 16 the first round's
+# electrical repair put buffers in with no wire and took setup from -1.038 to -1.862 ns.
 eco: gds
 	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
-	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
-	$(call stage,15_eco,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/15_eco.odb,env ECO_INPUT=14_eco ECO_OUTPUT=15_eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,15_eco,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/15_eco.odb,env ECO_INPUT=14_eco ECO_OUTPUT=15_eco $(OPENROAD) flow/eco.tcl)
 	$(call stage,15_gds,$(FLOW_OUT)/15_eco.def $(STREAM),$(FLOW_OUT)/15_eco.gds,sh $(STREAM) $(FLOW_OUT)/15_eco.def $(FLOW_OUT)/15_eco.gds)
 	$(call stage,15_picture,$(FLOW_OUT)/15_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/15_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
 
@@ -144,9 +145,10 @@ ci:
 	scripts/ci.sh
 
 # The project's own checks on the newest database: scan flush and chain order, four-state reset,
-# BIST with a planted memory fault, power of three workloads and static drop at 1.25 times the virus power
+# BIST with a planted memory fault, power of three workloads, static drop at 1.25 times the virus power,
+# the earliest output changes, and antennas under the stricter reading
 OWN_DB = $(firstword $(wildcard $(FLOW_OUT)/15_eco.odb $(FLOW_OUT)/14_eco.odb $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/12_final.odb) $(FLOW_OUT)/08_detail_place.odb)
-.PHONY: own-requirements scan-shift reset-x bist-fault power-compare ir-report own-checks
+.PHONY: own-requirements scan-shift reset-x bist-fault power-compare ir-report output-timing antenna-strict own-checks
 own-requirements:
 	python3 -m pip install -r scripts/requirements.txt
 scan-shift:
@@ -160,4 +162,10 @@ ir-report: power-compare
 bist-fault:
 	python3 scripts/bist_fault.py rtl
 	python3 scripts/bist_fault.py $(OWN_DB)
-own-checks: scan-shift reset-x bist-fault ir-report
+# Earliest output change against the fast view's arc, for the integration notes (a measurement)
+output-timing:
+	OUTPUT_TIMING_DATABASE=$(OWN_DB) OUTPUT_TIMING_VIEWS=$(VIEWS) openroad -exit -no_init scripts/output_timing.tcl
+# The final GDS under a stricter reading of the kit's antenna deck (about 25 minutes)
+antenna-strict:
+	sh scripts/antenna_strict.sh $(FLOW_OUT)/15_eco.gds build/own/antenna_strict
+own-checks: scan-shift reset-x bist-fault ir-report output-timing antenna-strict
