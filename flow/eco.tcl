@@ -7,6 +7,9 @@ set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_final"
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "13_eco"}]
 load_stage $input
 set block [ord::get_db_block]
+# Names of the cells and nets that a round adds begin with a letter (eco13_...): run 17's views
+# check stopped on a netlist net named 13_eco_..., which is no Verilog identifier
+set prefix eco[lindex [split $output _] 0]
 
 # Extracted parasitics, read back per corner as sign-off reads them. The extraction runs in a
 # session of its own: run here, extract_parasitics reorders the database's wires, and the router
@@ -172,7 +175,7 @@ proc split_fanout {driver} {
     puts [format "ECO: fanout of %s (%d loads) split, %d loads to a %s at (%.1f, %.1f)" \
         [get_full_name $driver] $count $moved_count $master $cx $cy]
     insert_buffer -buffer_cell $master -load_pins $moved -location [list $cx $cy] \
-        -buffer_name eco_fanout_buffer -net_name eco_fanout_net
+        -buffer_name ${::prefix}_fanout_buffer -net_name ${::prefix}_fanout_net
 }
 
 # Clock arrivals: the mean of the register leaves of clk, and each SRAM clock buffer's offset from it
@@ -317,7 +320,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             for {set step 0} {$step < $steps} {incr step} {
                 set input [get_pins -of_objects $buffer -filter "lib_pin_name==A"]
                 insert_buffer -buffer_cell $clock_gate_buffer -load_pins $input -location [location $buffer] \
-                    -buffer_name ${output}_sram_clock_delay -net_name ${output}_sram_clock_delay_net
+                    -buffer_name ${prefix}_sram_clock_delay -net_name ${prefix}_sram_clock_delay_net
                 incr sram_delays
             }
             puts [format "ECO: %s offset %+.3f ns, %d delay buffers" [get_full_name $buffer] $offset $steps]
@@ -384,7 +387,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             dict set handled [get_full_name $pin] 1
             puts "ECO: electrical limit on [get_full_name $net] after [get_full_name $pin] ([get_property [get_cells [list $name]] ref_name]), a buffer beside it"
             insert_buffer -net $net -buffer_cell $eco_driver_buffer -location [pin_location $pin] \
-                -buffer_name ${output}_electrical_buffer -net_name ${output}_electrical_net
+                -buffer_name ${prefix}_electrical_buffer -net_name ${prefix}_electrical_net
             incr electrical_buffers
         }
     }
@@ -424,7 +427,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             continue
         }
         insert_buffer -net $net -buffer_cell $eco_driver_buffer -location [pin_location $pin] \
-            -buffer_name ${output}_driver_buffer -net_name ${output}_driver_net
+            -buffer_name ${prefix}_driver_buffer -net_name ${prefix}_driver_net
         incr driver_buffers
     }
     puts "ECO: $driver_buffers driver-side buffers, $driver_sized buffers sized up"
