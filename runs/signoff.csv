@@ -8,7 +8,7 @@ drfm,bench_workload_start_ns,2016.6
 drfm,cell_area_um2,1.1406e+06
 drfm,core_area_um2,4.36091e+06
 drfm,die_area_um2,4.45454e+06
-drfm,excepted_endpoints,4038
+drfm,excepted_endpoints,4028
 drfm,exceptions,16
 drfm,hold_slack_ns,0.087814
 drfm,max_delays_ns,48.333
@@ -17,4 +17,4 @@ drfm,power_mw,148.71
 drfm,setup_slack_ns,0.083253
 drfm,synth_cells,70968
 drfm,timed_endpoints,25195
-drfm,wire_length_um,4.11674e+06
+drfm,wire_length_um,4.10609e+06

@@ -3,8 +3,8 @@
 # protected only by a diode of its own of more than 0.16 um2, not by a driver that only a higher
 # metal joins. The stricter deck is written at run time from the kit's own, into the output folder.
 # Usage: scripts/antenna_strict.sh GDS [OUTPUT_FOLDER]
-gds=$1
-out=${2:-build/own/antenna_strict}
+gds=$(realpath -m "$1")
+out=$(realpath -m "${2:-build/own/antenna_strict}")
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 if [ -z "$gds" ] || [ ! -f "$gds" ]; then
     echo "FAIL inputs: no GDS '$gds'"
