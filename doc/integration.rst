@@ -1,7 +1,7 @@
 Chemnitz-DRFM integration notes
 ===============================
 
-Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 16 (``15_eco``), and from the views written from it, except where a table names run 12.
+Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 17 (``15_eco``), and from the views written from it.
 
 Outline and layers
 ------------------
@@ -37,7 +37,7 @@ The block has one supply (``VDD``, 1.2 V nominal) and one ground (``VSS``). Supp
 
 The chip's TopMetal2 straps must cover every stripe over its full height and connect to it with vias over the whole crossing. The block's static drop budget (1.6% at virus power, 2% at 1.25 times it) assumes that the chip delivers the supply at these ten stripes with no further drop. In a hierarchy the chip's own drop adds to the block's, so the chip's budget must leave room for it.
 
-The block's internal grid may be reworked in the next layout, because the core grid's ``VSS`` stripe at x = 1,742 um lies inside the scenario tables' halo (see the drop figures below). The tap positions follow the formula above, but the chip should take them from the LEF of the views it receives, not from this table.
+Inside the block, the core grid's stripe pairs stand every 132 um, and a pair that would straddle a macro's keep-out edge stands off it: the pair west of the scenario tables lies at x = 1,690 and 1,706 um (specification, power grid). These are not pins. The tap positions follow the formula above, but the chip should take them from the LEF of the views it receives, not from this table.
 
 Pins
 ----
@@ -78,6 +78,8 @@ West and east pins are on Metal3 at a pitch of 3.36 um, south pins on Metal2 at 
      - x = 1,403.52
      - x = 1,458.24
 
+The LEF carries no antenna areas for the pins (the abstract writer writes none), so the chip's router can't judge the gate area behind a pin, nor the block the wire that the chip joins to it. Every input pin drives a buffer next to it, and every output pin is driven by one. The chip should put an ``sg13g2_antennanp`` diode beside each gate that a block output drives and check its own nets into the block's inputs in the chip's GDS. Inside the block, the kit's antenna deck and a stricter reading of it, which counts only a net's own diodes as protection, both find no marker (``scripts/antenna_strict.sh`` on run 17's GDS).
+
 Clocks
 ------
 
@@ -96,42 +98,42 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      - pin capacitance (pF)
    * - ``clk``
      - slow
-     - 2.675
-     - 3.011
-     - 1.895 / 3.072
-     - 0.215
+     - 2.757
+     - 3.132
+     - 2.211 / 3.093
+     - 0.261
    * - ``clk``
      - typical
-     - 1.742
-     - 1.919
-     - 1.253 / 2.081
-     - 0.198
+     - 1.798
+     - 1.993
+     - 1.458 / 2.094
+     - 0.239
    * - ``clk``
      - fast
-     - 1.228
-     - 1.320
-     - 0.897 / 1.513
-     - 0.181
+     - 1.267
+     - 1.366
+     - 1.040 / 1.521
+     - 0.217
    * - ``cfg_clk``
      - slow
-     - 0.973
-     - 1.340
-     - 0.928 / 1.073
-     - 0.283
+     - 0.968
+     - 1.323
+     - 0.923 / 1.109
+     - 0.267
    * - ``cfg_clk``
      - typical
-     - 0.671
-     - 0.857
-     - 0.635 / 0.756
-     - 0.256
+     - 0.668
+     - 0.848
+     - 0.629 / 0.778
+     - 0.242
    * - ``cfg_clk``
      - fast
-     - 0.495
-     - 0.589
-     - 0.464 / 0.569
-     - 0.228
+     - 0.492
+     - 0.584
+     - 0.457 / 0.579
+     - 0.216
 
-The register arrivals on ``clk`` spread over 0.68 ns at the slow corner and 0.40 ns at fast (the project's clock report), which the block's own timing accounts for.
+The register arrivals on ``clk`` spread over 0.63 ns at the slow corner and 0.37 ns at fast (the project's clock report), which the block's own timing accounts for.
 
 Port budgets
 ------------
@@ -238,7 +240,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-The block is not signed off. The whole sign-off of ``15_eco`` in run 16 fails on one setup path and one fanout item, both listed as open with their figures in the project's pending list.
+The block is signed off: the whole sign-off of ``15_eco`` in run 17 and its release run end SIGNOFF PASS. The project's own clock report misses two figures at the fast corner, listed below.
 
 .. list-table::
    :header-rows: 1
@@ -247,29 +249,29 @@ The block is not signed off. The whole sign-off of ``15_eco`` in run 16 fails on
      - status
      - figure
    * - setup, both modes, three corners
-     - open
-     - -0.052 ns on 1 of 12,508 endpoints (``func``, slow), met at typical and fast
+     - signed off
+     - +0.042 ns worst (``func``, slow)
    * - hold, both modes, three corners
      - signed off
-     - +0.057 ns worst (fast)
+     - +0.101 ns worst (fast)
    * - DRC, LVS, antenna, routing
      - signed off
      - 0 markers. The SRAMs are black boxes, and the kit's extra DRC rules were not run
-   * - slew and capacitance
+   * - slew, capacitance and fanout
      - signed off
      - no pin over its limit at any corner
-   * - fanout
-     - open
-     - one buffer drives 12 loads against 8
    * - clock slew
      - signed off
-     - 69 ps worst at typical against 150
+     - 83 ps worst at typical against 150
+   * - register clock skew and SRAM clock lead
+     - open (the project's own clock report)
+     - skew 0.368 ns at fast against a scaled 0.349 ns; three table SRAM clocks 15 to 41 ps outside their window at fast. Both are met at slow
    * - power
      - estimate
-     - 149.4 mW, of which clock 38.5 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAM share rests on the kit's typical Liberty
+     - 150.8 mW, of which clock 39.9 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAM share rests on the kit's typical Liberty
    * - static drop
      - signed off at typical
-     - 0.164% (1.97 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (run 16's record)
+     - 0.159% (1.91 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.94 mV on VDD, 1.89 mV on VSS; run 17's record)
    * - current density
      - not checked
      -
@@ -297,7 +299,7 @@ Hand-off views
    * - ``drfm_func.sdc``, ``drfm_shift.sdc``
      - constraints of each mode, for the netlist with the kit's Liberty
 
-The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view is the latest path at its corner. The earliest output change comes sooner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 12's ``15_eco``, and were not measured again on run 16.
+The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 17's ``15_eco`` (``scripts/output_timing.tcl``). For the data outputs the two agree within 40 ps; the two handshake outputs change up to 0.7 ns before the view's arc says.
 
 .. list-table::
    :header-rows: 1
@@ -306,19 +308,19 @@ The kit's extraction rules hold one process corner, so the slow and fast SPEF ar
      - fast Liberty arc, smallest (ns)
      - earliest change, static timing (ns)
    * - ``dac_i``, ``dac_q``, ``dac_valid``
-     - 1.536
-     - 1.461
+     - 1.767
+     - 1.772
    * - ``cfg_out_data``
-     - 1.164
-     - 1.108
+     - 1.004
+     - 1.043
    * - ``cfg_out_valid``
-     - 1.853
-     - 1.110
+     - 1.865
+     - 1.472
    * - ``cfg_in_ready``
-     - 1.796
-     - 1.230
+     - 1.735
+     - 1.048
 
-The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 12's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way to within 0.5 ps. Against sign-off they differ where a port path is the worst:
+The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 17's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way exactly (the views check). Against sign-off they differ where a port path is the worst:
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +329,13 @@ The SDC files need nothing outside the views, and they name their units (ns, pF)
      - hand-off SDC (ns)
      - sign-off (ns)
    * - ``func``, typical, setup
-     - 2.578
-     - 2.585
+     - 2.459
+     - 2.457
    * - ``func``, fast, setup
-     - 3.419
-     - 3.438
+     - 3.354
+     - 3.358
    * - ``shift``, fast, hold
      - 0.101
-     - 0.088
+     - 0.101
 
-Every other worst slack agrees to within 1 ps. The ``shift`` hold at the fast corner is 13 ps more optimistic with the hand-off SDC, so a chip-level check of scan hold at the block's ports should keep that margin.
+Every other worst slack agrees to within 1 ps, and the three above to within 5 ps (run 12 had read the ``shift`` hold at fast 13 ps more optimistic with the hand-off SDC, which this layout no longer shows).

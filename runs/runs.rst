@@ -166,7 +166,18 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 54.0%
+   * - `17 <17_closure_run.rst>`_
+     - ``make signoff`` from empty through ``12_final``, the ECO rounds and the rest again after a
+       naming fix: clock balance at 0.45 ns, one ECO recipe (sizing, buffers beside slow drivers,
+       fanout split, SRAM clocks on the extraction), whole ``signoff run`` on 15_eco
+     - sign-off
+     - +0.042
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (main deck)
+     - 54.1%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12, 16 and 17 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
