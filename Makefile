@@ -78,7 +78,8 @@ gds: final
 
 # Scripted ECO on the routed database, and its GDS
 # Three rounds of one recipe, each on its input's extraction: drivers sized, slow-edged drivers
-# given a buffer beside them, fanout split, SRAM clocks delayed into their window, hold repaired.
+# given a buffer beside them, fanout split, SRAM clocks and the latest register leaves judged at
+# slow and at fast (each corner read in a session of its own) and moved or delayed, hold repaired.
 # No round adds a buffer that a net's routed wire can't judge: in run 16 the first round's
 # electrical repair put buffers in with no wire and took setup from -1.038 to -1.862 ns.
 eco: gds

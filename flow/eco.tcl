@@ -2,6 +2,80 @@
 source [file join [file dirname [info script]] setup.tcl]
 set clock_tree_built 1
 
+# Clock arrivals of one corner, in a session of its own that this script starts below with
+# FLOW_CORNER, ARRIVAL_STAGE, ARRIVAL_SPEF and ARRIVAL_OUT set. With three corners loaded, a pin's
+# arrival is the slow corner's, so the fast corner's tree can only be read in a session that loads
+# it alone, as sign-off does. Each line of ARRIVAL_OUT is KIND INSTANCE/PIN ARRIVAL, where KIND is
+#   R  a clk register's clock pin (SRAMs left out)
+#   S  an SRAM clock pin
+#   T  any other pin of the clk tree: the inputs and outputs of its buffers, gates and delay cells
+if {[info exists ::env(ARRIVAL_OUT)]} {
+    read_db [stage_path $::env(ARRIVAL_STAGE)]
+    read_flow_constraints
+    set corner $::env(FLOW_CORNER)
+    set spef $::env(ARRIVAL_SPEF)
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $rc_corner_scale $corner] PF/" $spef > $::env(ARRIVAL_OUT).spef
+    read_spef $::env(ARRIVAL_OUT).spef
+    file delete $::env(ARRIVAL_OUT).spef
+
+    set block [ord::get_db_block]
+    proc key {iterm} {
+        return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    proc sta_pin {iterm} {
+        return [get_pins [key $iterm]]
+    }
+    proc arrival {iterm} {
+        return [get_property [sta_pin $iterm] arrival_max_rise]
+    }
+
+    # Breadth first from the clk port, through every cell with one clock output
+    set out [open $::env(ARRIVAL_OUT).part w]
+    set queue [list [$block findNet clk]]
+    set seen [dict create clk 1]
+    set registers 0
+    set srams [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                puts $out "T [key $iterm] [arrival $iterm]"
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} {
+                puts $out "S [key $iterm] [arrival $iterm]"
+                dict set srams [$inst getName] 1
+                continue
+            }
+            if {[get_property [sta_pin $iterm] is_register_clock]} {
+                puts $out "R [key $iterm] [arrival $iterm]"
+                incr registers
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} continue
+            puts $out "T [key $iterm] [arrival $iterm]"
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set next [$output getNet]
+                if {[dict exists $seen [$next getName]]} continue
+                dict set seen [$next getName] 1
+                lappend queue $next
+            }
+        }
+    }
+    close $out
+    if {!$registers || [dict size $srams] != 10} {
+        error "clock arrivals at $corner: $registers register clock pins, and SRAM clock pins on [dict size $srams] SRAMs (10 expected)"
+    }
+    file rename -force $::env(ARRIVAL_OUT).part $::env(ARRIVAL_OUT)
+    puts "clock arrivals at $corner: $registers register clock pins, SRAM clock pins on [dict size $srams] SRAMs"
+    exit 0
+}
+
 # A further round starts from the last one: ECO_INPUT=13_eco ECO_OUTPUT=14_eco
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_final"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "13_eco"}]
@@ -24,6 +98,41 @@ foreach corner [dict keys $corners] {
     read_spef -corner $corner $spef.$corner
     file delete $spef.$corner
 }
+
+# Clock arrivals at slow and at fast, each read in a session of its own on the same extraction.
+# With three corners loaded a pin's arrival is the slow corner's, and the fast corner's tree is
+# what run 17's own clock report failed on (skew 0.368 ns against 0.349, three SRAM clocks late).
+set arrival_script [info script]
+set arrival_jobs {}
+foreach corner {slow fast} {
+    file delete $spef.$corner.txt
+    lappend arrival_jobs "env FLOW_CORNER=$corner ARRIVAL_STAGE=$input ARRIVAL_SPEF=$spef ARRIVAL_OUT=$spef.$corner.txt\
+        openroad -exit -no_init -threads 4 $arrival_script > $flow_out/logs/${output}_arrivals_$corner.log 2>&1 &"
+}
+exec sh -c "[join $arrival_jobs \n]\nwait"
+set arrivals [dict create]
+set register_keys [dict create]
+foreach corner {slow fast} {
+    if {![file exists $spef.$corner.txt]} {
+        error "no clock arrivals at $corner: see $flow_out/logs/${output}_arrivals_$corner.log"
+    }
+    set registers {}
+    foreach line [split [string trim [exec cat $spef.$corner.txt]] \n] {
+        # split, not list parsing, which would drop the backslashes of escaped names
+        set fields [split $line " "]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} { error "clock arrivals at $corner: unread line '$line'" }
+        lassign $fields kind name value
+        dict set arrivals $corner $name $value
+        if {$kind eq "R"} {
+            lappend registers $value
+            dict set register_keys $name 1
+        }
+    }
+    set sorted [lsort -real $registers]
+    dict set clock_figures $corner [list [expr {[::tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+        [lindex $sorted 0] [lindex $sorted end] [llength $registers]]
+    file delete $spef.$corner.txt
+}
 file delete $spef
 
 set block [ord::get_db_block]
@@ -34,10 +143,21 @@ set eco_max_fanout 8
 set eco_driver_slew 1.0
 set eco_driver_slack 0.2
 set eco_driver_buffer sg13g2_buf_8
-# The SRAM clock lead that the ECO aims at, at slow. The scenario tables' clocks come out later
-# at fast than the corner ratio predicts (run 16: -0.26 ns at slow gave -0.03 at fast), so the
-# aim sits 0.05 ns deeper into the window than its centre; both corners' windows then hold.
-set eco_sram_lead 0.55
+# The specification's clock figures (clock tree section): the SRAM clock lead window and the
+# register skew budget at slow, scaled at fast by the ratio of the mean register arrivals, as the
+# project's clock report judges them. The ECO acts on an SRAM clock whose place in either window
+# lies within eco_sram_margin of the window's width from an edge, and on the register leaves that
+# lie beyond eco_skew_aim of the budget from the earliest leaf.
+set eco_sram_window {-0.7 -0.3}
+set eco_skew_budget 0.8
+set eco_sram_margin 0.2
+set eco_skew_aim 0.9
+# An SRAM clock buffer may join a tree net whose nearest pin lies this far away (run 17's three
+# late tables had their nearest suitable nets 176 to 285 um away)
+set eco_sram_reach 300.0
+# No round after this one judges a move, so it makes none
+set eco_last_round 15_eco
+set eco_moves_allowed [expr {$output ne $eco_last_round}]
 set extra_touched {}
 
 # Drivers of the nets with a pin over its capacitance or slew limit, at any corner
@@ -199,14 +319,95 @@ proc sram_offset {buffer mean} {
     return [expr {$latest - $mean}]
 }
 
-proc sram_clocks_outside {} {
-    set mean [mean_register_arrival]
-    set outside 0
-    foreach buffer [get_cells sram_clock_buffer_*] {
-        if {abs([sram_offset $buffer $mean] + $::eco_sram_lead) > $::sram_clock_tolerance} { incr outside }
-    }
-    return $outside
+# Arrival of an odb pin at a corner, from the one-corner sessions
+proc pin_key {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
+proc corner_arrival {corner iterm} {
+    set name [pin_key $iterm]
+    if {![dict exists $::arrivals $corner $name]} { error "no arrival at $corner for $name" }
+    return [dict get $::arrivals $corner $name]
+}
+proc clock_scale {} {
+    return [expr {[lindex [dict get $::clock_figures fast] 0] / [lindex [dict get $::clock_figures slow] 0]}]
+}
+proc sram_window {corner} {
+    set scale [expr {$corner eq "fast" ? [clock_scale] : 1.0}]
+    lassign $::eco_sram_window earliest latest
+    return [list [expr {$earliest * $scale}] [expr {$latest * $scale}]]
+}
+proc skew_budget {corner} {
+    return [expr {$::eco_skew_budget * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+}
+# The least distance of the offsets from an edge of their windows, as a fraction of the width:
+# 0.5 in the middle of both, negative outside either
+proc window_margin {offsets} {
+    set margin ""
+    foreach corner {slow fast} {
+        lassign [sram_window $corner] earliest latest
+        set offset [dict get $offsets $corner]
+        foreach distance [list [expr {$offset - $earliest}] [expr {$latest - $offset}]] {
+            set fraction [expr {$distance / ($latest - $earliest)}]
+            if {$margin eq "" || $fraction < $margin} { set margin $fraction }
+        }
+    }
+    return $margin
+}
+# An SRAM clock buffer's SRAM pins and their offsets from the mean register arrival, per corner
+proc sram_pins {db_buffer} {
+    set pins {}
+    foreach iterm [[[$db_buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+    }
+    return $pins
+}
+proc corner_sram_offsets {db_buffer} {
+    set offsets {}
+    foreach corner {slow fast} {
+        set latest ""
+        foreach iterm [sram_pins $db_buffer] {
+            set arrival [corner_arrival $corner $iterm]
+            if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+        }
+        dict set offsets $corner [expr {$latest - [lindex [dict get $::clock_figures $corner] 0]}]
+    }
+    return $offsets
+}
+proc sram_clocks_near_edge {} {
+    set count 0
+    foreach buffer [get_cells sram_clock_buffer_*] {
+        if {[window_margin [corner_sram_offsets [sta::sta_to_db_inst $buffer]]] < $::eco_sram_margin} { incr count }
+    }
+    return $count
+}
+proc register_spread_over {} {
+    set count 0
+    dict for {corner figures} $::clock_figures {
+        lassign $figures mean earliest latest
+        if {$latest - $earliest > $::eco_skew_aim * [skew_budget $corner]} { incr count }
+    }
+    return $count
+}
+# A tree net's driver and its input pins, as odb objects
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 
 # Sign-off times shift mode on its own, where the scan inputs keep their hold checks. The
 # functional constraints false-path them, so here they get the shift mode's hold budget back.
@@ -229,15 +430,23 @@ foreach bterm [$block getBTerms] {
     }
 }
 set fanout_count [llength [fanout_drivers]]
-set sram_outside [sram_clocks_outside]
-puts [format "before ECO: setup %.3f ns, hold %.3f ns, %d electrical, %d fanout, %d SRAM clocks outside their window, %d antenna nets, %d ports without a buffer" \
-    $setup_slack $hold_slack $violations $fanout_count $sram_outside $antennas $port_buffers]
-set mean [mean_register_arrival]
-foreach buffer [get_cells sram_clock_buffer_*] {
-    puts [format "before ECO: %-22s offset %+.3f ns (mean register arrival %.3f ns)" [get_full_name $buffer] [sram_offset $buffer $mean] $mean]
+set sram_outside [sram_clocks_near_edge]
+set spread_over [register_spread_over]
+dict for {corner figures} $clock_figures {
+    lassign $figures mean earliest latest count
+    puts [format "before ECO: clock at %s: %d register clock pins, arrival %.3f to %.3f ns, mean %.3f, spread %.3f (budget %.3f, aim %.3f)" \
+        $corner $count $earliest $latest $mean [expr {$latest - $earliest}] [skew_budget $corner] [expr {$eco_skew_aim * [skew_budget $corner]}]]
 }
+foreach buffer [get_cells sram_clock_buffer_*] {
+    set offsets [corner_sram_offsets [sta::sta_to_db_inst $buffer]]
+    puts [format "before ECO: %-22s offset %+.3f ns at slow (window %.3f to %.3f), %+.3f at fast (%.3f to %.3f), margin %.2f" \
+        [get_full_name $buffer] [dict get $offsets slow] {*}[sram_window slow] [dict get $offsets fast] {*}[sram_window fast] \
+        [window_margin $offsets]]
+}
+puts [format "before ECO: setup %.3f ns, hold %.3f ns, %d electrical, %d fanout, %d SRAM clocks near or beyond a window's edge, %d corners with the register spread over its aim, %d antenna nets, %d ports without a buffer" \
+    $setup_slack $hold_slack $violations $fanout_count $sram_outside $spread_over $antennas $port_buffers]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !$sram_outside && !$antennas && !$port_buffers} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !$sram_outside && !$spread_over && !$antennas && !$port_buffers} {
     puts "ECO: nothing to repair, the database is saved unchanged"
 } else {
     # Cells and connections before the edits
@@ -283,95 +492,261 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
     # buffering judges a new net with no wire (EST-0027): in run 16 the first round's repair_design
     # added 51 buffers, saw setup met, and came out of routing at -1.862 ns from -1.038.
 
-    # SRAM clocks, on extracted arrivals at slow. A clock ahead of its window gets delay buffers
-    # beside its clock buffer, each worth about clock_gate_step, on a net that is short by
-    # construction. A clock behind it has its buffer sized up, and is moved once to an earlier
-    # tree net within reach; the next round reads the routed result and takes the move back if it
-    # ended farther from the lead.
-    set mean [mean_register_arrival]
-    set tree_outputs [get_pins -of_objects [get_nets -quiet {clknet_* clock_leaf_net* clock_gate_delay_net*}] -filter "direction==output"]
+    # SRAM clocks, on the extracted arrivals at slow and at fast. Each is judged by its place in
+    # both corners' windows. One ahead of them gets delay buffers beside its clock buffer, each
+    # worth about clock_gate_step at slow. One behind them has its buffer sized up and is moved to
+    # the tree net within reach that puts it deepest into both windows; the next round reads the
+    # routed result, takes the move back if it left the clock nearer an edge, and may move it once
+    # more if it stays near one. The last round makes no move, since no round would judge it.
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {[regexp {^(clknet_|clock_leaf_net|clock_gate_delay_net)} [$net getName]]} { lappend tree_nets $net }
+    }
+    set added_loads [dict create]
     set sram_delays 0
     set sram_moves 0
     set sram_back 0
     foreach buffer [get_cells sram_clock_buffer_*] {
+        set name [get_full_name $buffer]
         set db_buffer [sta::sta_to_db_inst $buffer]
-        set offset [sram_offset $buffer $mean]
-        set error [expr {$offset + $eco_sram_lead}]
         set db_input [$db_buffer findITerm A]
-        set moved_from [odb::dbStringProperty_find $db_buffer eco_moved_from]
-        if {$moved_from ne "NULL" && [odb::dbStringProperty_find $db_buffer eco_judged] eq "NULL"} {
-            lassign [$moved_from getValue] old_net_name old_offset
-            odb::dbStringProperty_create $db_buffer eco_judged 1
-            if {abs($error) > abs($old_offset + $eco_sram_lead)} {
-                lappend extra_touched [$db_input getNet]
-                $db_input disconnect
-                $db_input connect [$block findNet $old_net_name]
-                incr sram_back
-                puts [format "ECO: %s offset %+.3f ns after its move, back to %s (%+.3f)" [get_full_name $buffer] \
-                    $offset $old_net_name $old_offset]
-                continue
+        set offsets [corner_sram_offsets $db_buffer]
+        set margin [window_margin $offsets]
+        set move [odb::dbStringProperty_find $db_buffer eco_clock_move]
+        if {$move ne "NULL"} {
+            lassign [$move getValue] old_net_name old_margin judged
+            if {!$judged} {
+                $move setValue [list $old_net_name $old_margin 1]
+                if {$margin < $old_margin} {
+                    lappend extra_touched [$db_input getNet]
+                    $db_input disconnect
+                    $db_input connect [$block findNet $old_net_name]
+                    incr sram_back
+                    puts [format "ECO: %s margin %.2f after its move, back to %s (%.2f)" $name $margin $old_net_name $old_margin]
+                    continue
+                }
+                puts [format "ECO: %s margin %.2f after its move from %s (%.2f), kept" $name $margin $old_net_name $old_margin]
             }
-            puts [format "ECO: %s offset %+.3f ns after its move from %s (%+.3f), kept" [get_full_name $buffer] \
-                $offset $old_net_name $old_offset]
         }
-        if {abs($error) <= $sram_clock_tolerance} continue
-        if {$error < 0} {
-            set steps [expr {max(1, int(round(-$error / $clock_gate_step)))}]
-            for {set step 0} {$step < $steps} {incr step} {
+        if {$margin >= $eco_sram_margin} continue
+
+        # Ahead of a window: delay buffers, if some number of them puts the clock deeper into both
+        set best_steps 0
+        set best_margin $margin
+        for {set steps 1} {$steps <= 4} {incr steps} {
+            set shifted {}
+            foreach corner {slow fast} {
+                set step [expr {$clock_gate_step * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+                dict set shifted $corner [expr {[dict get $offsets $corner] + $steps * $step}]
+            }
+            set estimate [window_margin $shifted]
+            if {$estimate > $best_margin + 0.05} {
+                set best_steps $steps
+                set best_margin $estimate
+            }
+        }
+        if {$best_steps} {
+            for {set step 0} {$step < $best_steps} {incr step} {
                 set input [get_pins -of_objects $buffer -filter "lib_pin_name==A"]
                 insert_buffer -buffer_cell $clock_gate_buffer -load_pins $input -location [location $buffer] \
                     -buffer_name ${prefix}_sram_clock_delay -net_name ${prefix}_sram_clock_delay_net
                 incr sram_delays
             }
-            puts [format "ECO: %s offset %+.3f ns, %d delay buffers" [get_full_name $buffer] $offset $steps]
+            puts [format "ECO: %s offsets %+.3f / %+.3f ns at slow / fast, margin %.2f, %d delay buffers (estimate %.2f)" \
+                $name [dict get $offsets slow] [dict get $offsets fast] $margin $best_steps $best_margin]
             continue
         }
-        # A late clock's buffer goes one size up in any case, which keeps its wires
+
+        # Behind a window: the buffer goes one size up in any case, which keeps its wires
         set larger [next_size $buffer]
         if {$larger ne ""} { replace_cell $buffer $larger }
         set sizing [expr {$larger eq "" ? "at its largest size" : "one size up"}]
-        if {$moved_from ne "NULL"} {
-            puts [format "ECO: %s offset %+.3f ns, moved before, stays, %s" [get_full_name $buffer] $offset $sizing]
+        if {!$eco_moves_allowed} {
+            puts [format "ECO: %s offsets %+.3f / %+.3f ns, margin %.2f, no move in the last round, %s" \
+                $name [dict get $offsets slow] [dict get $offsets fast] $margin $sizing]
             continue
         }
-        # The wire to a candidate is taken to scale with distance from the present one
-        set input [get_pins -of_objects $buffer -filter "lib_pin_name==A"]
-        set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
-        lassign [location $buffer] x y
-        lassign [location [get_cells -of_objects $driver]] dx dy
+        # A candidate's arrival is read at its pin nearest the buffer, and the new wire is taken
+        # to cost what the present one costs per micron
+        set driver [net_driver [$db_input getNet]]
+        lassign [iterm_location $db_input] x y
+        lassign [iterm_location $driver] dx dy
         set distance [expr {max(1.0, abs($dx - $x) + abs($dy - $y))}]
-        set wire [expr {[get_property $input arrival_max_rise] - [get_property $driver arrival_max_rise]}]
-        set after_driver [expr {$offset + $mean - [get_property $input arrival_max_rise]}]
-        set target [expr {$mean - $eco_sram_lead}]
+        foreach corner {slow fast} {
+            set input_arrival [corner_arrival $corner $db_input]
+            set wire($corner) [expr {max(0.0, $input_arrival - [corner_arrival $corner $driver]) / $distance}]
+            set after($corner) [expr {[dict get $offsets $corner] + [lindex [dict get $clock_figures $corner] 0] - $input_arrival}]
+        }
         set best ""
-        set best_cost [expr {abs($error) - $sram_clock_tolerance}]
-        foreach candidate $tree_outputs {
-            set net [get_nets -of_objects $candidate]
-            if {[llength [get_pins -of_objects $net -filter "direction==input"]] >= $clock_cluster_size} continue
-            lassign [location [get_cells -of_objects $candidate]] cx cy
-            set reach [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$reach > $sram_clock_reach} continue
-            set estimate [expr {[get_property $candidate arrival_max_rise] + $wire * $reach / $distance + $after_driver}]
-            set cost [expr {abs($estimate - $target)}]
-            if {$cost < $best_cost} {
+        foreach net $tree_nets {
+            if {$net eq [$db_input getNet]} continue
+            set loads [llength [net_loads $net]]
+            if {[dict exists $added_loads [$net getName]]} { incr loads [dict get $added_loads [$net getName]] }
+            if {$loads >= $clock_cluster_size} continue
+            # the clk tree only: cfg_clk's nets have no arrival here
+            set tree_driver [net_driver $net]
+            if {$tree_driver eq "" || ![dict exists $arrivals slow [pin_key $tree_driver]]} continue
+            set nearest ""
+            foreach iterm [$net getITerms] {
+                if {![dict exists $arrivals slow [pin_key $iterm]]} continue
+                lassign [iterm_location $iterm] px py
+                set reach [expr {abs($px - $x) + abs($py - $y)}]
+                if {$nearest eq "" || $reach < $nearest} { set nearest $reach; set nearest_pin $iterm }
+            }
+            if {$nearest eq "" || $nearest > $eco_sram_reach} continue
+            set estimate {}
+            foreach corner {slow fast} {
+                dict set estimate $corner [expr {[corner_arrival $corner $nearest_pin] + $wire($corner) * $nearest \
+                    + $after($corner) - [lindex [dict get $clock_figures $corner] 0]}]
+            }
+            set estimate_margin [window_margin $estimate]
+            if {$estimate_margin > $margin + 0.05 && ($best eq "" || $estimate_margin > $best_margin)} {
                 set best $net
-                set best_cost $cost
+                set best_margin $estimate_margin
                 set best_estimate $estimate
             }
         }
         if {$best eq ""} {
-            puts [format "ECO: %s offset %+.3f ns, no earlier tree net within reach, %s" [get_full_name $buffer] $offset $sizing]
+            puts [format "ECO: %s offsets %+.3f / %+.3f ns, margin %.2f, no tree net within reach does better, %s" \
+                $name [dict get $offsets slow] [dict get $offsets fast] $margin $sizing]
             continue
         }
-        odb::dbStringProperty_create $db_buffer eco_moved_from [list [[$db_input getNet] getName] $offset]
-        lappend extra_touched [$db_input getNet]
+        set old_net [$db_input getNet]
+        if {$move eq "NULL"} {
+            odb::dbStringProperty_create $db_buffer eco_clock_move [list [$old_net getName] $margin 0]
+        } else {
+            $move setValue [list [$old_net getName] $margin 0]
+        }
+        lappend extra_touched $old_net
         $db_input disconnect
-        $db_input connect [$block findNet [get_full_name $best]]
+        $db_input connect $best
+        dict incr added_loads [$best getName]
         incr sram_moves
-        puts [format "ECO: %s offset %+.3f ns, moved to %s (estimate %+.3f), %s" [get_full_name $buffer] $offset \
-            [get_full_name $best] [expr {$best_estimate - $mean}] $sizing]
+        puts [format "ECO: %s offsets %+.3f / %+.3f ns, margin %.2f, moved to %s (estimate %+.3f / %+.3f, %.2f), %s" \
+            $name [dict get $offsets slow] [dict get $offsets fast] $margin [$best getName] \
+            [dict get $best_estimate slow] [dict get $best_estimate fast] $best_margin $sizing]
     }
     puts "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock buffers moved, $sram_back moves taken back"
+
+    # Register leaves beyond the skew aim at either corner. In run 17 the latest leaves hung at
+    # the end of the long trunk to the east tables, 19 buffers deep, and the ten latest leaf nets
+    # held the fast spread over its budget. Such a leaf buffer is moved one level up the tree, past
+    # the plain buffer that drives it; the next round takes the move back unless the leaves came
+    # out earlier.
+    set leaf_moves 0
+    set leaf_back 0
+    foreach inst [$block getInsts] {
+        set move [odb::dbStringProperty_find $inst eco_leaf_move]
+        if {$move eq "NULL"} continue
+        lassign [$move getValue] old_net_name old_slow old_fast judged
+        if {$judged} continue
+        $move setValue [list $old_net_name $old_slow $old_fast 1]
+        set latest {}
+        foreach corner {slow fast} {
+            set value ""
+            foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+                set key [pin_key $iterm]
+                if {![dict exists $arrivals $corner $key]} continue
+                set arrival [dict get $arrivals $corner $key]
+                if {$value eq "" || $arrival > $value} { set value $arrival }
+            }
+            dict set latest $corner $value
+        }
+        if {[dict get $latest fast] eq "" || [dict get $latest slow] eq ""} {
+            error "leaf [$inst getName]: no register arrival on its net"
+        }
+        if {[dict get $latest fast] < $old_fast - 0.01 || [dict get $latest slow] < $old_slow - 0.02} {
+            puts [format "ECO: leaf %s at %.3f / %.3f ns after its move (%.3f / %.3f), kept" [$inst getName] \
+                [dict get $latest slow] [dict get $latest fast] $old_slow $old_fast]
+            continue
+        }
+        set db_input [$inst findITerm A]
+        lappend extra_touched [$db_input getNet]
+        $db_input disconnect
+        $db_input connect [$block findNet $old_net_name]
+        incr leaf_back
+        puts [format "ECO: leaf %s at %.3f / %.3f ns after its move (%.3f / %.3f), back to %s" [$inst getName] \
+            [dict get $latest slow] [dict get $latest fast] $old_slow $old_fast $old_net_name]
+    }
+    if {$spread_over && $eco_moves_allowed} {
+        # The latest register arrival of each leaf net, per corner
+        set leaf_latest [dict create]
+        foreach key [dict keys $register_keys] {
+            set iterm [$block findITerm $key]
+            if {$iterm eq "NULL"} { error "no pin $key" }
+            set net [$iterm getNet]
+            foreach corner {slow fast} {
+                set arrival [dict get $arrivals $corner $key]
+                if {![dict exists $leaf_latest [$net getName] $corner] || $arrival > [dict get $leaf_latest [$net getName] $corner]} {
+                    dict set leaf_latest [$net getName] $corner $arrival
+                }
+            }
+        }
+        set over {}
+        set promoted [dict create]
+        dict for {net_name latest} $leaf_latest {
+            set excess ""
+            dict for {corner figures} $clock_figures {
+                lassign $figures mean earliest
+                set limit [expr {$earliest + $eco_skew_aim * [skew_budget $corner]}]
+                set fraction [expr {([dict get $latest $corner] - $limit) / [skew_budget $corner]}]
+                if {$fraction > 0 && ($excess eq "" || $fraction > $excess)} { set excess $fraction }
+            }
+            if {$excess ne ""} { lappend over [list $excess $net_name] }
+        }
+        foreach item [lsort -real -decreasing -index 0 $over] {
+            set net [$block findNet [lindex $item 1]]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+                puts "ECO: leaf net [$net getName] is driven by no plain buffer, left"
+                continue
+            }
+            set leaf [$driver getInst]
+            if {[odb::dbStringProperty_find $leaf eco_leaf_move] ne "NULL"} {
+                puts "ECO: leaf [$leaf getName] was moved before, left"
+                continue
+            }
+            set leaf_input [$leaf findITerm A]
+            set upper [net_driver [$leaf_input getNet]]
+            if {$upper eq "" || ![regexp {^sg13g2_buf_\d+$} [[[$upper getInst] getMaster] getName]]} {
+                puts "ECO: leaf [$leaf getName] hangs below no plain buffer, left"
+                continue
+            }
+            # The upper buffer keeps one load at least, or it would drive an empty net
+            set upper_name [[$upper getInst] getName]
+            set upper_left [expr {[llength [net_loads [$leaf_input getNet]]] - ([dict exists $promoted $upper_name] ? [dict get $promoted $upper_name] : 0)}]
+            if {$upper_left <= 1} {
+                puts "ECO: leaf [$leaf getName] is the last load of $upper_name, left"
+                continue
+            }
+            set upper_input [[$upper getInst] findITerm A]
+            set target [$upper_input getNet]
+            if {$target eq "NULL"} continue
+            set loads [llength [net_loads $target]]
+            if {[dict exists $added_loads [$target getName]]} { incr loads [dict get $added_loads [$target getName]] }
+            if {$loads >= $clock_cluster_size} {
+                puts "ECO: leaf [$leaf getName]: [$target getName] has $loads loads already, left"
+                continue
+            }
+            set latest [dict get $leaf_latest [$net getName]]
+            set estimate {}
+            foreach corner {slow fast} {
+                set gain [expr {[corner_arrival $corner $leaf_input] - [corner_arrival $corner $upper_input]}]
+                dict set estimate $corner [expr {[dict get $latest $corner] - $gain}]
+            }
+            odb::dbStringProperty_create $leaf eco_leaf_move \
+                [list [[$leaf_input getNet] getName] [dict get $latest slow] [dict get $latest fast] 0]
+            lappend extra_touched [$leaf_input getNet]
+            $leaf_input disconnect
+            $leaf_input connect $target
+            dict incr added_loads [$target getName]
+            dict incr promoted $upper_name
+            incr leaf_moves
+            puts [format "ECO: leaf %s (%.3f / %.3f ns at slow / fast) moved up to %s (estimate %.3f / %.3f)" [$leaf getName] \
+                [dict get $latest slow] [dict get $latest fast] [$target getName] [dict get $estimate slow] [dict get $estimate fast]]
+        }
+    }
+    puts "ECO: $leaf_moves clock leaves moved up the tree, $leaf_back moves taken back"
 
     # Drivers of nets over their capacitance or slew limit go up a size; this keeps the wire. One
     # at its largest size gets a buffer beside its output pin, which then drives the routed wire.
@@ -536,11 +911,11 @@ extract_routed_parasitics
 report_stage $output
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${output}_electrical.txt
 
-# What the round leaves, on its own extraction
+# What the round leaves, on its own extraction; the clocks at slow only, since three corners are
+# loaded (the next round, or the clock report, reads both corners)
 set mean [mean_register_arrival]
 foreach buffer [get_cells sram_clock_buffer_*] {
-    puts [format "after ECO: %-22s offset %+.3f ns (mean register arrival %.3f ns)" [get_full_name $buffer] [sram_offset $buffer $mean] $mean]
+    puts [format "after ECO: %-22s offset %+.3f ns at slow (mean register arrival %.3f ns)" [get_full_name $buffer] [sram_offset $buffer $mean] $mean]
 }
-puts [format "after ECO: %d electrical, %d fanout, %d SRAM clocks outside their window" \
-    [electrical_violations $flow_out/reports/${output}_electrical_after.txt] \
-    [llength [fanout_drivers]] [sram_clocks_outside]]
+puts [format "after ECO: %d electrical, %d fanout" \
+    [electrical_violations $flow_out/reports/${output}_electrical_after.txt] [llength [fanout_drivers]]]
