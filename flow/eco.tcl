@@ -152,6 +152,7 @@ set eco_sram_window {-0.7 -0.3}
 set eco_skew_budget 0.8
 set eco_sram_margin 0.2
 set eco_skew_aim 0.9
+set eco_skew_fill 0.95
 # An SRAM clock buffer may join a tree net whose nearest pin lies this far away (run 17's three
 # late tables had their nearest suitable nets 176 to 285 um away)
 set eco_sram_reach 300.0
@@ -638,9 +639,10 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
     foreach inst [$block getInsts] {
         set move [odb::dbStringProperty_find $inst eco_leaf_move]
         if {$move eq "NULL"} continue
-        lassign [$move getValue] old_net_name old_slow old_fast judged
+        lassign [$move getValue] old_net_name old_slow old_fast judged over_corners
         if {$judged} continue
-        $move setValue [list $old_net_name $old_slow $old_fast 1]
+        if {$over_corners eq ""} { set over_corners {slow fast} }
+        $move setValue [list $old_net_name $old_slow $old_fast 1 $over_corners]
         set latest {}
         foreach corner {slow fast} {
             set value ""
@@ -655,7 +657,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         if {[dict get $latest fast] eq "" || [dict get $latest slow] eq ""} {
             error "leaf [$inst getName]: no register arrival on its net"
         }
-        if {[dict get $latest fast] < $old_fast - 0.01 || [dict get $latest slow] < $old_slow - 0.02} {
+        # Kept only if the leaves came out earlier at every corner whose spread the move was for:
+        # run 17's trial kept two moves that gained at slow and lost at fast, where the spread was
+        set gained 1
+        foreach corner $over_corners {
+            set old [expr {$corner eq "fast" ? $old_fast : $old_slow}]
+            if {[dict get $latest $corner] > $old - 0.005} { set gained 0 }
+        }
+        if {$gained} {
             puts [format "ECO: leaf %s at %.3f / %.3f ns after its move (%.3f / %.3f), kept" [$inst getName] \
                 [dict get $latest slow] [dict get $latest fast] $old_slow $old_fast]
             continue
@@ -686,13 +695,15 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         set promoted [dict create]
         dict for {net_name latest} $leaf_latest {
             set excess ""
+            set over_corners {}
             dict for {corner figures} $clock_figures {
                 lassign $figures mean earliest
                 set limit [expr {$earliest + $eco_skew_aim * [skew_budget $corner]}]
                 set fraction [expr {([dict get $latest $corner] - $limit) / [skew_budget $corner]}]
+                if {$fraction > 0} { lappend over_corners $corner }
                 if {$fraction > 0 && ($excess eq "" || $fraction > $excess)} { set excess $fraction }
             }
-            if {$excess ne ""} { lappend over [list $excess $net_name] }
+            if {$excess ne ""} { lappend over [list $excess $net_name $over_corners] }
         }
         foreach item [lsort -real -decreasing -index 0 $over] {
             set net [$block findNet [lindex $item 1]]
@@ -735,7 +746,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
                 dict set estimate $corner [expr {[dict get $latest $corner] - $gain}]
             }
             odb::dbStringProperty_create $leaf eco_leaf_move \
-                [list [[$leaf_input getNet] getName] [dict get $latest slow] [dict get $latest fast] 0]
+                [list [[$leaf_input getNet] getName] [dict get $latest slow] [dict get $latest fast] 0 [lindex $item 2]]
             lappend extra_touched [$leaf_input getNet]
             $leaf_input disconnect
             $leaf_input connect $target
@@ -747,6 +758,84 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         }
     }
     puts "ECO: $leaf_moves clock leaves moved up the tree, $leaf_back moves taken back"
+
+    # In the last round, once the late leaves have been moved and judged, register leaves far
+    # ahead of the latest at a corner whose spread is over its budget's eco_skew_fill get delay
+    # buffers beside their leaf buffer, as the SRAM clocks do, if no corner's latest leaf is then
+    # passed and the paths that their registers launch keep the delay's worth of setup slack.
+    # Delay buffers are cells and scale with the corners as the budget does, so the round can
+    # place them without a round after it to judge them.
+    set leaf_delays 0
+    set spread_full {}
+    dict for {corner figures} $clock_figures {
+        lassign $figures mean earliest latest
+        if {$latest - $earliest > $eco_skew_fill * [skew_budget $corner]} { lappend spread_full $corner }
+    }
+    if {[llength $spread_full] && !$eco_moves_allowed} {
+        set leaf_early [dict create]
+        foreach key [dict keys $register_keys] {
+            set net [[$block findITerm $key] getNet]
+            foreach corner {slow fast} {
+                set arrival [dict get $arrivals $corner $key]
+                foreach {which better} {early < late >} {
+                    if {![dict exists $leaf_early [$net getName] $which $corner] || \
+                        [expr "$arrival $better [dict get $leaf_early [$net getName] $which $corner]"]} {
+                        dict set leaf_early [$net getName] $which $corner $arrival
+                    }
+                }
+            }
+        }
+        dict for {net_name figures} $leaf_early {
+            set steps 0
+            foreach corner $spread_full {
+                lassign [dict get $clock_figures $corner] mean earliest latest
+                set step [expr {$clock_gate_step * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+                set limit [expr {$latest - $eco_skew_fill * [skew_budget $corner]}]
+                set deficit [expr {$limit - [dict get $figures early $corner]}]
+                if {$deficit > 0} { set steps [expr {max($steps, int(ceil($deficit / $step)))}] }
+            }
+            if {!$steps || $steps > 2} {
+                if {$steps} { puts "ECO: leaf net $net_name is $steps steps early, left" }
+                continue
+            }
+            set net [$block findNet $net_name]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+            set fits 1
+            foreach corner {slow fast} {
+                lassign [dict get $clock_figures $corner] mean earliest latest
+                set step [expr {$clock_gate_step * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+                if {[dict get $figures late $corner] + $steps * $step > $latest - 0.02} { set fits 0 }
+            }
+            set slack ""
+            foreach iterm [net_loads $net] {
+                foreach launch [[$iterm getInst] getITerms] {
+                    if {![$launch isOutputSignal] || [$launch getNet] eq "NULL"} continue
+                    set pin [get_pins -quiet [pin_key $launch]]
+                    if {$pin eq ""} { error "no timer pin for [pin_key $launch]" }
+                    set value [get_property $pin slack_max]
+                    if {$value eq "INF" || ![string is double -strict $value]} continue
+                    if {$slack eq "" || $value < $slack} { set slack $value }
+                }
+            }
+            if {$slack ne "" && $slack < $steps * $clock_gate_step + 0.1} { set fits 0 }
+            if {!$fits} {
+                puts [format "ECO: leaf net %s early (%.3f / %.3f ns), a delay would pass the latest leaf or take setup slack (%s), left" \
+                    $net_name [dict get $figures early slow] [dict get $figures early fast] $slack]
+                continue
+            }
+            set leaf [$driver getInst]
+            for {set step 0} {$step < $steps} {incr step} {
+                set input [get_pins [pin_key [$leaf findITerm A]]]
+                insert_buffer -buffer_cell $clock_gate_buffer -load_pins $input -location [location [get_cells [$leaf getName]]] \
+                    -buffer_name ${prefix}_leaf_delay -net_name ${prefix}_leaf_delay_net
+                incr leaf_delays
+            }
+            puts [format "ECO: leaf net %s early (%.3f / %.3f ns at slow / fast), %d delay buffers" \
+                $net_name [dict get $figures early slow] [dict get $figures early fast] $steps]
+        }
+    }
+    puts "ECO: $leaf_delays delay buffers ahead of early clock leaves"
 
     # Drivers of nets over their capacitance or slew limit go up a size; this keeps the wire. One
     # at its largest size gets a buffer beside its output pin, which then drives the routed wire.
