@@ -89,12 +89,20 @@ set prefix eco[lindex [split $output _] 0]
 # session of its own: run here, extract_parasitics reorders the database's wires, and the router
 # then read non-orthogonal segments at the port pins (DRT-1010) and routed every net a second time
 # over the old wires (580,955 markers in its first iteration; run 12).
+# The last round, whose result goes to sign-off, reads every capacitance 2% high, so that its
+# sizing leaves a margin for sign-off's own extraction: that read one pin of run 18's 15_eco at
+# 300.2 fF against its limit of 300, where this flow's extraction had it within the limit. The
+# earlier rounds read the extraction as it is. No round after the last judges a move, so it
+# makes none.
+set eco_last_round 15_eco
+set eco_capacitance_margin [expr {$output eq $eco_last_round ? 1.02 : 1.0}]
 file mkdir $flow_out/scratch
 set spef $flow_out/scratch/${output}_input.spef
 exec env EXTRACT_STAGE=$input EXTRACT_SPEF=$spef openroad -exit -no_init -threads 8 \
     [file join [file dirname [info script]] extract.tcl] > $flow_out/logs/${output}_extract.log 2>@1
 foreach corner [dict keys $corners] {
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $rc_corner_scale $corner] PF/" $spef > $spef.$corner
+    set scale [expr {[dict get $rc_corner_scale $corner] * $eco_capacitance_margin}]
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
     read_spef -corner $corner $spef.$corner
     file delete $spef.$corner
 }
@@ -156,8 +164,6 @@ set eco_skew_fill 0.95
 # An SRAM clock buffer may join a tree net whose nearest pin lies this far away (run 17's three
 # late tables had their nearest suitable nets 176 to 285 um away)
 set eco_sram_reach 300.0
-# No round after this one judges a move, so it makes none
-set eco_last_round 15_eco
 set eco_moves_allowed [expr {$output ne $eco_last_round}]
 set extra_touched {}
 
