@@ -177,7 +177,19 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 54.1%
+   * - `18 <18_clock_eco.rst>`_
+     - ``make signoff`` from empty with the ECO judging clocks at slow and fast (SRAM clocks by
+       both windows, late leaves moved up the tree); ended during the whole ``signoff run``, which
+       went on: electrical failed on one pin at 300.2 fF; own clock report fails skew at fast
+       (0.356 ns), every SRAM clock inside both windows
+     - sign-off
+     - +0.067
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (main deck)
+     - 54.1%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12, 16 and 17 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 18 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
