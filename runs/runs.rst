@@ -189,7 +189,18 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 54.1%
+   * - `19 <19_closure_run.rst>`_
+     - ``make signoff`` from empty in a clean clone, without a stop: the ECO of run 18 with leaf
+       moves judged at the corner they were for, leaf delays and a 2% capacitance margin in the
+       last round; whole ``signoff run`` on 15_eco passes, own checks pass
+     - sign-off
+     - +0.067
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (main deck)
+     - 54.1%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 18 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 19 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
