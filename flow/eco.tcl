@@ -2,80 +2,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set clock_tree_built 1
 
-# Clock arrivals of one corner, in a session of its own that this script starts below with
-# FLOW_CORNER, ARRIVAL_STAGE, ARRIVAL_SPEF and ARRIVAL_OUT set. With three corners loaded, a pin's
-# arrival is the slow corner's, so the fast corner's tree can only be read in a session that loads
-# it alone, as sign-off does. Each line of ARRIVAL_OUT is KIND INSTANCE/PIN ARRIVAL, where KIND is
-#   R  a clk register's clock pin (SRAMs left out)
-#   S  an SRAM clock pin
-#   T  any other pin of the clk tree: the inputs and outputs of its buffers, gates and delay cells
-if {[info exists ::env(ARRIVAL_OUT)]} {
-    read_db [stage_path $::env(ARRIVAL_STAGE)]
-    read_flow_constraints
-    set corner $::env(FLOW_CORNER)
-    set spef $::env(ARRIVAL_SPEF)
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $rc_corner_scale $corner] PF/" $spef > $::env(ARRIVAL_OUT).spef
-    read_spef $::env(ARRIVAL_OUT).spef
-    file delete $::env(ARRIVAL_OUT).spef
-
-    set block [ord::get_db_block]
-    proc key {iterm} {
-        return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    proc sta_pin {iterm} {
-        return [get_pins [key $iterm]]
-    }
-    proc arrival {iterm} {
-        return [get_property [sta_pin $iterm] arrival_max_rise]
-    }
-
-    # Breadth first from the clk port, through every cell with one clock output
-    set out [open $::env(ARRIVAL_OUT).part w]
-    set queue [list [$block findNet clk]]
-    set seen [dict create clk 1]
-    set registers 0
-    set srams [dict create]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                puts $out "T [key $iterm] [arrival $iterm]"
-                continue
-            }
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[[$inst getMaster] isBlock]} {
-                puts $out "S [key $iterm] [arrival $iterm]"
-                dict set srams [$inst getName] 1
-                continue
-            }
-            if {[get_property [sta_pin $iterm] is_register_clock]} {
-                puts $out "R [key $iterm] [arrival $iterm]"
-                incr registers
-                continue
-            }
-            if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} continue
-            puts $out "T [key $iterm] [arrival $iterm]"
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                set next [$output getNet]
-                if {[dict exists $seen [$next getName]]} continue
-                dict set seen [$next getName] 1
-                lappend queue $next
-            }
-        }
-    }
-    close $out
-    if {!$registers || [dict size $srams] != 10} {
-        error "clock arrivals at $corner: $registers register clock pins, and SRAM clock pins on [dict size $srams] SRAMs (10 expected)"
-    }
-    file rename -force $::env(ARRIVAL_OUT).part $::env(ARRIVAL_OUT)
-    puts "clock arrivals at $corner: $registers register clock pins, SRAM clock pins on [dict size $srams] SRAMs"
-    exit 0
-}
-
 # A further round starts from the last one: ECO_INPUT=13_eco ECO_OUTPUT=14_eco
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_final"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "13_eco"}]
@@ -107,40 +33,13 @@ foreach corner [dict keys $corners] {
     file delete $spef.$corner
 }
 
-# Clock arrivals at slow and at fast, each read in a session of its own on the same extraction.
-# With three corners loaded a pin's arrival is the slow corner's, and the fast corner's tree is
-# what run 17's own clock report failed on (skew 0.368 ns against 0.349, three SRAM clocks late).
-set arrival_script [info script]
-set arrival_jobs {}
-foreach corner {slow fast} {
-    file delete $spef.$corner.txt
-    lappend arrival_jobs "env FLOW_CORNER=$corner ARRIVAL_STAGE=$input ARRIVAL_SPEF=$spef ARRIVAL_OUT=$spef.$corner.txt\
-        openroad -exit -no_init -threads 4 $arrival_script > $flow_out/logs/${output}_arrivals_$corner.log 2>&1 &"
-}
-exec sh -c "[join $arrival_jobs \n]\nwait"
-set arrivals [dict create]
-set register_keys [dict create]
-foreach corner {slow fast} {
-    if {![file exists $spef.$corner.txt]} {
-        error "no clock arrivals at $corner: see $flow_out/logs/${output}_arrivals_$corner.log"
-    }
-    set registers {}
-    foreach line [split [string trim [exec cat $spef.$corner.txt]] \n] {
-        # split, not list parsing, which would drop the backslashes of escaped names
-        set fields [split $line " "]
-        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} { error "clock arrivals at $corner: unread line '$line'" }
-        lassign $fields kind name value
-        dict set arrivals $corner $name $value
-        if {$kind eq "R"} {
-            lappend registers $value
-            dict set register_keys $name 1
-        }
-    }
-    set sorted [lsort -real $registers]
-    dict set clock_figures $corner [list [expr {[::tcl::mathop::+ {*}$registers] / [llength $registers]}] \
-        [lindex $sorted 0] [lindex $sorted end] [llength $registers]]
-    file delete $spef.$corner.txt
-}
+# Clock arrivals at slow and at fast, each read in a session of its own on the same extraction
+# (flow/clock_lib.tcl). With three corners loaded a pin's arrival is the slow corner's, and the
+# fast corner's tree is what run 17's own clock report failed on (skew 0.368 ns against 0.349,
+# three SRAM clocks late).
+source $flow_dir/clock_lib.tcl
+corner_arrivals ${output}_input $spef 10
+set register_keys [dict filter $arrival_kinds script {name kind} { expr {$kind in {R P}} }]
 file delete $spef
 
 set block [ord::get_db_block]
@@ -151,14 +50,13 @@ set eco_max_fanout 8
 set eco_driver_slew 1.0
 set eco_driver_slack 0.2
 set eco_driver_buffer sg13g2_buf_8
-# The specification's clock figures (clock tree section): the SRAM clock lead window and the
-# register skew budget at slow, scaled at fast by the ratio of the mean register arrivals, as the
-# project's clock report judges them. The ECO acts on an SRAM clock whose place in either window
-# lies within eco_sram_margin of the window's width from an edge, and on the register leaves that
-# lie beyond eco_skew_aim of the budget from the earliest leaf.
-set eco_sram_window {-0.7 -0.3}
-set eco_skew_budget 0.8
-set eco_sram_margin 0.2
+# The clock figures are those of the clock tree and balance stages (clock_lib.tcl: the SRAM clock
+# lead window and the register skew budget at slow, scaled at fast by the ratio of the mean
+# register arrivals of the tree being built). The ECO acts on an SRAM clock whose place in either
+# window lies within eco_sram_margin of the window's width from an edge, as the balance stage
+# does, and on the register leaves that lie beyond eco_skew_aim of the budget from the earliest
+# leaf.
+set eco_sram_margin $sram_clock_margin
 set eco_skew_aim 0.9
 set eco_skew_fill 0.95
 # An SRAM clock buffer may join a tree net whose nearest pin lies this far away (run 17's three
@@ -330,22 +228,6 @@ proc sram_offset {buffer mean} {
 proc pin_key {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-proc corner_arrival {corner iterm} {
-    set name [pin_key $iterm]
-    if {![dict exists $::arrivals $corner $name]} { error "no arrival at $corner for $name" }
-    return [dict get $::arrivals $corner $name]
-}
-proc clock_scale {} {
-    return [expr {[lindex [dict get $::clock_figures fast] 0] / [lindex [dict get $::clock_figures slow] 0]}]
-}
-proc sram_window {corner} {
-    set scale [expr {$corner eq "fast" ? [clock_scale] : 1.0}]
-    lassign $::eco_sram_window earliest latest
-    return [list [expr {$earliest * $scale}] [expr {$latest * $scale}]]
-}
-proc skew_budget {corner} {
-    return [expr {$::eco_skew_budget * ($corner eq "fast" ? [clock_scale] : 1.0)}]
-}
 # The least distance of the offsets from an edge of their windows, as a fraction of the width:
 # 0.5 in the middle of both, negative outside either
 proc window_margin {offsets} {
@@ -373,7 +255,7 @@ proc corner_sram_offsets {db_buffer} {
     foreach corner {slow fast} {
         set latest ""
         foreach iterm [sram_pins $db_buffer] {
-            set arrival [corner_arrival $corner $iterm]
+            set arrival [corner_arrival $corner [pin_key $iterm]]
             if {$latest eq "" || $arrival > $latest} { set latest $arrival }
         }
         dict set offsets $corner [expr {$latest - [lindex [dict get $::clock_figures $corner] 0]}]
@@ -505,10 +387,10 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
     # the tree net within reach that puts it deepest into both windows; the next round reads the
     # routed result, takes the move back if it left the clock nearer an edge, and may move it once
     # more if it stays near one. The last round makes no move, since no round would judge it.
+    # The free tree only, reached from the port through plain buffers: a channel's gated branch
+    # stops during BIST, which needs the SRAMs
     set tree_nets {}
-    foreach net [$block getNets] {
-        if {[regexp {^(clknet_|clock_leaf_net|clock_gate_delay_net)} [$net getName]]} { lappend tree_nets $net }
-    }
+    foreach iterm [free_tree_outputs [$block findNet clk]] { lappend tree_nets [$iterm getNet] }
     set added_loads [dict create]
     set sram_delays 0
     set sram_moves 0
@@ -516,7 +398,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
     foreach buffer [get_cells sram_clock_buffer_*] {
         set name [get_full_name $buffer]
         set db_buffer [sta::sta_to_db_inst $buffer]
-        set db_input [$db_buffer findITerm A]
+        # the head of the SRAM's branch: its delay chain, if it has one, moves with it
+        set db_input [sram_branch_input $db_buffer]
         set offsets [corner_sram_offsets $db_buffer]
         set margin [window_margin $offsets]
         set move [odb::dbStringProperty_find $db_buffer eco_clock_move]
@@ -543,7 +426,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         for {set steps 1} {$steps <= 4} {incr steps} {
             set shifted {}
             foreach corner {slow fast} {
-                set step [expr {$clock_gate_step * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+                set step [expr {$clock_gate_step * [clock_scale $corner]}]
                 dict set shifted $corner [expr {[dict get $offsets $corner] + $steps * $step}]
             }
             set estimate [window_margin $shifted]
@@ -580,8 +463,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         lassign [iterm_location $driver] dx dy
         set distance [expr {max(1.0, abs($dx - $x) + abs($dy - $y))}]
         foreach corner {slow fast} {
-            set input_arrival [corner_arrival $corner $db_input]
-            set wire($corner) [expr {max(0.0, $input_arrival - [corner_arrival $corner $driver]) / $distance}]
+            set input_arrival [corner_arrival $corner [pin_key $db_input]]
+            set wire($corner) [expr {max(0.0, $input_arrival - [corner_arrival $corner [pin_key $driver]]) / $distance}]
             set after($corner) [expr {[dict get $offsets $corner] + [lindex [dict get $clock_figures $corner] 0] - $input_arrival}]
         }
         set best ""
@@ -603,7 +486,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             if {$nearest eq "" || $nearest > $eco_sram_reach} continue
             set estimate {}
             foreach corner {slow fast} {
-                dict set estimate $corner [expr {[corner_arrival $corner $nearest_pin] + $wire($corner) * $nearest \
+                dict set estimate $corner [expr {[corner_arrival $corner [pin_key $nearest_pin]] + $wire($corner) * $nearest \
                     + $after($corner) - [lindex [dict get $clock_figures $corner] 0]}]
             }
             set estimate_margin [window_margin $estimate]
@@ -748,7 +631,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             set latest [dict get $leaf_latest [$net getName]]
             set estimate {}
             foreach corner {slow fast} {
-                set gain [expr {[corner_arrival $corner $leaf_input] - [corner_arrival $corner $upper_input]}]
+                set gain [expr {[corner_arrival $corner [pin_key $leaf_input]] - [corner_arrival $corner [pin_key $upper_input]]}]
                 dict set estimate $corner [expr {[dict get $latest $corner] - $gain}]
             }
             odb::dbStringProperty_create $leaf eco_leaf_move \
@@ -795,7 +678,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             set steps 0
             foreach corner $spread_full {
                 lassign [dict get $clock_figures $corner] mean earliest latest
-                set step [expr {$clock_gate_step * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+                set step [expr {$clock_gate_step * [clock_scale $corner]}]
                 set limit [expr {$latest - $eco_skew_fill * [skew_budget $corner]}]
                 set deficit [expr {$limit - [dict get $figures early $corner]}]
                 if {$deficit > 0} { set steps [expr {max($steps, int(ceil($deficit / $step)))}] }
@@ -810,7 +693,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             set fits 1
             foreach corner {slow fast} {
                 lassign [dict get $clock_figures $corner] mean earliest latest
-                set step [expr {$clock_gate_step * ($corner eq "fast" ? [clock_scale] : 1.0)}]
+                set step [expr {$clock_gate_step * [clock_scale $corner]}]
                 if {[dict get $figures late $corner] + $steps * $step > $latest - 0.02} { set fits 0 }
             }
             set slack ""

@@ -46,6 +46,13 @@ set synchronizer_first_stage {first_stage}
 
 # Routing
 set signal_layers Metal2-Metal5
+# Clock nets route on Metal4 (vertical) and Metal5 (horizontal): a quarter of Metal2's resistance
+# per micron and, on Metal5, half its capacitance. On the lower layers the planned tree's long
+# branches, driven by buf_8, spread by -0.33 to +0.57 ns at slow on global-route parasitics
+# where placement estimates had shown -0.14 to +0.30. Both layers had more than 80% of their
+# tracks free in release 1.0. Placement estimates of clock wires take the two layers' mean.
+set clock_layers Metal4-Metal5
+set clock_wire_layers {Metal4 Metal5}
 set lowest_signal_layer Metal1
 set highest_signal_layer Metal5
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
@@ -72,17 +79,34 @@ set sram_strap_pitch 30.0
 # Placement
 set placement_density 0.60
 
-# Clock tree
+# Clock tree (specification, clock tree): the root buffer at the pin, an H-tree with repeaters at
+# most clock_buffer_distance apart, leaf clusters of 8 registers within 60 um, and each level
+# sized to the smallest buffer that keeps its slew aim at slow
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 250
+set clock_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upper_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_slew 0.18
+set clock_upper_slew 0.15
 set sram_clock_lead 0.5
-set sram_clock_reach 250.0
-set sram_clock_tolerance 0.1
-set clock_leaf_spread 0.45
+# An SRAM clock branch taps a free tree net within this reach, through at most this many delay
+# buffers ahead of its SRAM clock buffer; a tap farther than sram_clock_tap_distance gets a
+# buffer of its own beside it. The delay lines at the west column's two ends found no free tree
+# net early enough within 800 um (the earliest arrived 0.17 ns after the tap they needed).
+set sram_clock_reach 1500.0
+set sram_clock_chain 12
+set sram_clock_tap_distance 300.0
+set sram_clock_margin 0.2
+# Leaf groups whose mean lies more than this share of the skew budget ahead of the latest leaf, at
+# either corner, get delay buffers
+set clock_leaf_aim 0.7
+# Leaf groups whose mean lies more than this share of the skew budget after the mean, at either
+# corner, move one level up the tree
+set clock_promote_aim 0.2
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_buffer sg13g2_buf_2
 set clock_gate_step 0.12

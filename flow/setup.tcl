@@ -54,7 +54,7 @@ proc load_stage {stage} {
     read_db [stage_path $stage]
     read_flow_constraints
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
-        set_routing_layers -signal $::signal_layers -clock $::signal_layers
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
     }
 }
 
@@ -81,6 +81,17 @@ proc read_flow_constraints {} {
                 {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
             set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
         }
+        # Clock wires on the clock layers: the mean of their resistance and capacitance
+        set resistance 0.0
+        set capacitance 0.0
+        foreach layer $::clock_wire_layers {
+            if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
+                error "no RC for clock layer $layer"
+            }
+            set resistance [expr {$resistance + $r / [llength $::clock_wire_layers]}]
+            set capacitance [expr {$capacitance + $c / [llength $::clock_wire_layers]}]
+        }
+        set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
 }
 

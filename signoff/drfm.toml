@@ -71,3 +71,13 @@ reason = "test mode hands both reset ports to the logic past the synchronizers"
 # them out. On this die they ran past 80 minutes without finishing (run 06).
 [decks]
 extra_rules = false
+
+# Release 1.1 aims (not the specification's limits): the clock group and the total at the virus
+# workload, on sign-off's power check. Release 1.0 measured 40.5 mW and 151.4 mW (run 19).
+[[goal]]
+figure = "clock_power_mw"
+max = 25.0
+
+[[goal]]
+figure = "power_mw"
+max = 140.0
