@@ -11,6 +11,8 @@ export FLOW_OUT DESIGN_FILES DESIGN_INC
 
 OPENROAD := openroad -exit -no_init -threads 8
 COMMON := flow/setup.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+# Clock arrivals at slow and at fast, in sessions of their own, and the budgets they are judged by
+CLOCK_LIB := flow/clock_lib.tcl flow/clock_arrivals.tcl
 
 .PHONY: synth floorplan global-place scan-chains place cts global-route route final gds eco views signoff clock-report \
 	ci-place route-probe check-floorplan early clean-flow
@@ -55,12 +57,12 @@ place: scan-chains
 
 # Clock tree with setup and hold repair
 cts: place
-	$(call stage,09_clock_tree,$(FLOW_OUT)/08_detail_place.odb $(COMMON) flow/clock_tree.tcl,$(FLOW_OUT)/09_clock_tree.odb,$(OPENROAD) flow/clock_tree.tcl)
+	$(call stage,09_clock_tree,$(FLOW_OUT)/08_detail_place.odb $(COMMON) flow/clock_tree.tcl $(CLOCK_LIB) flow/repair_lib.tcl,$(FLOW_OUT)/09_clock_tree.odb,$(OPENROAD) flow/clock_tree.tcl)
 
 # Global route with repair and antennas, then detailed route
 global-route: cts
-	$(call stage,10_clock_balance,$(FLOW_OUT)/09_clock_tree.odb $(COMMON) flow/clock_balance.tcl,$(FLOW_OUT)/10_clock_balance.odb,$(OPENROAD) flow/clock_balance.tcl)
-	$(call stage,10_global_route,$(FLOW_OUT)/10_clock_balance.odb $(COMMON) flow/global_route.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,10_clock_balance,$(FLOW_OUT)/09_clock_tree.odb $(COMMON) flow/clock_balance.tcl $(CLOCK_LIB),$(FLOW_OUT)/10_clock_balance.odb,$(OPENROAD) flow/clock_balance.tcl)
+	$(call stage,10_global_route,$(FLOW_OUT)/10_clock_balance.odb $(COMMON) flow/global_route.tcl flow/repair_lib.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 
 route: global-route
 	$(call stage,11_detail_route,$(FLOW_OUT)/10_global_route.odb $(COMMON) flow/detail_route.tcl,$(FLOW_OUT)/11_detail_route.odb,$(OPENROAD) flow/detail_route.tcl)
@@ -83,9 +85,9 @@ gds: final
 # No round adds a buffer that a net's routed wire can't judge: in run 16 the first round's
 # electrical repair put buffers in with no wire and took setup from -1.038 to -1.862 ns.
 eco: gds
-	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
-	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(OPENROAD) flow/eco.tcl)
-	$(call stage,15_eco,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl,$(FLOW_OUT)/15_eco.odb,env ECO_INPUT=14_eco ECO_OUTPUT=15_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,13_eco,$(FLOW_OUT)/12_final.odb $(COMMON) flow/eco.tcl flow/extract.tcl $(CLOCK_LIB),$(FLOW_OUT)/13_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,14_eco,$(FLOW_OUT)/13_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl $(CLOCK_LIB),$(FLOW_OUT)/14_eco.odb,env ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,15_eco,$(FLOW_OUT)/14_eco.odb $(COMMON) flow/eco.tcl flow/extract.tcl $(CLOCK_LIB),$(FLOW_OUT)/15_eco.odb,env ECO_INPUT=14_eco ECO_OUTPUT=15_eco $(OPENROAD) flow/eco.tcl)
 	$(call stage,15_gds,$(FLOW_OUT)/15_eco.def $(STREAM),$(FLOW_OUT)/15_eco.gds,sh $(STREAM) $(FLOW_OUT)/15_eco.def $(FLOW_OUT)/15_eco.gds)
 	$(call stage,15_picture,$(FLOW_OUT)/15_eco.gds flow/layout_picture.py,$(FLOW_OUT)/reports/layout_eco.png,$(PICTURE) -rd gds=$(FLOW_OUT)/15_eco.gds -rd png=$(FLOW_OUT)/reports/layout_eco.png)
 

@@ -75,6 +75,7 @@ if {[llength [get_nets -quiet clknet_*]] == 0} { error "no clock tree nets named
 estimate_parasitics -placement
 
 source $flow_dir/clock_lib.tcl
+source $flow_dir/repair_lib.tcl
 
 proc clock_output {inst} {
     set master [[$inst getMaster] getName]
@@ -533,6 +534,10 @@ report_stage 09_clock_tree_before_repair
 
 # Setup and hold at slow and fast together
 repair_timing -setup -skip_last_gasp
+if {[remove_buffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

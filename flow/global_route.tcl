@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set clock_tree_built 1
 load_stage 10_clock_balance
+source $flow_dir/repair_lib.tcl
 
 # Detailed routing is faster with Metal2 and Metal3 kept less crowded
 foreach {layer adjustment} $layer_adjustments {
@@ -17,6 +18,9 @@ report_stage 10_global_route_before_repair
 proc repair_and_reroute {congestion_report} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -skip_last_gasp -repair_tns 100
+    if {[remove_buffer_chains]} {
+        repair_timing -setup -skip_last_gasp -repair_tns 100
+    }
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report
