@@ -18,9 +18,6 @@ report_stage 10_global_route_before_repair
 proc repair_and_reroute {congestion_report} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -skip_last_gasp -repair_tns 100
-    if {[remove_buffer_chains]} {
-        repair_timing -setup -skip_last_gasp -repair_tns 100
-    }
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report
@@ -36,6 +33,18 @@ repair_and_reroute $flow_out/reports/10_global_route_congestion_repaired.rpt
 global_route -start_incremental
 repair_and_reroute $flow_out/reports/10_global_route_congestion_second.rpt
 report_stage 10_global_route_second_round
+
+# Rebuffer chains that the repair strung (flow/repair_lib.tcl) are removed outside incremental
+# routing, where removing a buffer stopped the session with signal 11 inside the router (run 20),
+# then the whole design is routed again and repaired once more
+if {[remove_buffer_chains]} {
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    report_stage 10_global_route_unchained
+    global_route -start_incremental
+    repair_and_reroute $flow_out/reports/10_global_route_congestion_third.rpt
+    report_stage 10_global_route_third_round
+}
 
 # Antennas, diodes placed by the repair itself
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
