@@ -62,7 +62,7 @@ cts: place
 # Global route with repair and antennas, then detailed route
 global-route: cts
 	$(call stage,10_clock_balance,$(FLOW_OUT)/09_clock_tree.odb $(COMMON) flow/clock_balance.tcl $(CLOCK_LIB),$(FLOW_OUT)/10_clock_balance.odb,$(OPENROAD) flow/clock_balance.tcl)
-	$(call stage,10_global_route,$(FLOW_OUT)/10_clock_balance.odb $(COMMON) flow/global_route.tcl flow/repair_lib.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,10_global_route,$(FLOW_OUT)/10_clock_balance.odb $(COMMON) flow/global_route.tcl,$(FLOW_OUT)/10_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 
 route: global-route
 	$(call stage,11_detail_route,$(FLOW_OUT)/10_global_route.odb $(COMMON) flow/detail_route.tcl,$(FLOW_OUT)/11_detail_route.odb,$(OPENROAD) flow/detail_route.tcl)

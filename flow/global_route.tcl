@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set clock_tree_built 1
 load_stage 10_clock_balance
-source $flow_dir/repair_lib.tcl
 
 # Detailed routing is faster with Metal2 and Metal3 kept less crowded
 foreach {layer adjustment} $layer_adjustments {
@@ -34,17 +33,9 @@ global_route -start_incremental
 repair_and_reroute $flow_out/reports/10_global_route_congestion_second.rpt
 report_stage 10_global_route_second_round
 
-# Rebuffer chains that the repair strung (flow/repair_lib.tcl) are removed outside incremental
-# routing, where removing a buffer stopped the session with signal 11 inside the router (run 20),
-# then the whole design is routed again and repaired once more
-if {[remove_buffer_chains]} {
-    global_route -congestion_iterations 100
-    estimate_parasitics -global_routing
-    report_stage 10_global_route_unchained
-    global_route -start_incremental
-    repair_and_reroute $flow_out/reports/10_global_route_congestion_third.rpt
-    report_stage 10_global_route_third_round
-}
+# Rebuffer chains that the repair strings here stay: removing them stopped the session with
+# signal 11 inside the router (grt::GlobalRouter::removeNet), both inside incremental routing and
+# after it (run 20), so only the clock tree stage removes them
 
 # Antennas, diodes placed by the repair itself
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
