@@ -259,12 +259,183 @@ Full scan with synchronous reset: every flip-flop becomes a ``sg13g2_sdfrbpq_1``
 
 Each channel's datapath (sine and cosine, mixer, gain) sits behind one ``sg13g2_slgcp_1`` clock gate, enabled by the channel's on bit or the core reset, with ``scan_en`` on its test enable. The gate opens before the first slot of a channel turned on reaches the mixer. The channel's control (chirp-tree leaf, entry read, commit, on and mute, both phase accumulators), the SRAMs and the BIST collars stay on the ungated clock.
 
+Clock tree
+----------
+
+The tree is planned level by level, because the clock group was the largest block of power in release 1.0 after the SRAMs: 40.5 mW of the virus workload's 151.4 mW at the typical corner (sign-off's power check, run 19). Release 1.0's tree, counted on run 19's final database and on its global-route stage (``scripts/clock_power.tcl``, typical corner, every clock net toggling twice a period), was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree (release 1.0, run 19's final database rebuilt)
+     - cells
+     - internal (mW)
+     - switching (mW)
+     - total (mW)
+   * - leaf buffers (nets that drive registers only)
+     - 529
+     - 7.55
+     - 3.13
+     - 10.68
+   * - mixed nets (registers and further buffers)
+     - 286
+     - 4.45
+     - 1.59
+     - 6.04
+   * - upper buffers, repeaters among them
+     - 477
+     - 7.54
+     - 5.27
+     - 12.80
+   * - root buffers
+     - 2
+     - 0.04
+     - 0.01
+     - 0.05
+   * - delay buffers of the balance stage
+     - 944
+     - 2.20
+     - 1.63
+     - 3.83
+   * - delay buffers of the ECO (leaves, SRAM clocks)
+     - 183
+     - 0.29
+     - 0.40
+     - 0.70
+   * - dummy loads of the tree builder
+     - 368
+     - 1.73
+     - 0
+     - 1.73
+   * - channel clock gates and the delay buffers ahead of them
+     - 20
+     - 0.06
+     - 0.02
+     - 0.09
+   * - SRAM clock buffers
+     - 10
+     - 0.13
+     - 0.04
+     - 0.17
+   * - ``cfg_clk`` tree
+     - 69
+     - 0.59
+     - 0.39
+     - 0.98
+   * - total, the project's extraction
+     - 2,888 (78,320 um2)
+     - 24.58
+     - 12.48
+     - 37.06
+
+By size: 1,409 ``buf_16`` (63,912 um2, 31.6 mW), 1,142 ``buf_2``, 51 ``buf_8``, 37 ``buf_4``, 244 inverters (dummy loads) and 5 clock gates. Switching power here is that of the net a cell drives, its wire and load pins, the 5,616 register clock pins among them. Sign-off's power check reads 40.5 mW for the group on its own extraction, 9% more; on the global-route stage of the same build the script reads 37.9 mW. By depth from the ``clk`` pin, counting delay buffers as levels, the tree runs 23 cells deep; levels 0 to 16 hold 2 to 76 cells each and draw 5.8 mW together, and levels 17 to 23, where the leaves, their delay buffers and the last repeaters sit (2,570 cells), draw 30.3 mW (the script's report lists every level).
+
+Every buffer that the tree builder placed was a ``sg13g2_buf_16``: it had been given ``buf_4``, ``buf_8`` and ``buf_16`` and took the largest everywhere, for 8-register leaves as for the trunk. About 570 buffers stood above the leaves, most of them repeaters at the 100 um buffer distance, such as the 19-buffer trunk to the east tables. The builder's dummy loads, which balance a net's load and drive nothing, drew 1.7 mW. The balance stage then put 944 ``sg13g2_buf_2`` delay buffers ahead of early leaf groups (4.0 mW), and the ECO 177 more. The mean register arrival was 2.79 ns at slow.
+
+Plan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - size
+     - what it drives, and why
+   * - root
+     - 1 each for ``clk`` and ``cfg_clk``
+     - ``buf_16``
+     - the trunk from the pin (``clk`` on the west edge, ``cfg_clk`` on the south edge) to the centre of its H-tree; the one place where the largest size pays, since the trunk is the longest single wire
+   * - H-tree levels
+     - about 370
+     - ``buf_8``; ``buf_16`` only where a whole level misses its slew aim with ``buf_8``
+     - the H-tree over the registers' box, two to four branches a buffer, with a repeater where a branch runs longer than 250 um
+   * - leaves
+     - about 870
+     - ``buf_4``; ``buf_8`` where one cluster alone misses the leaf aim
+     - clusters of at most 8 registers within 60 um (Liberty's fanout limit of 8 binds clock nets too)
+   * - channel clock gates
+     - 5
+     - ``sg13g2_slgcp_1``
+     - one subtree each, built by the same rules, with ``buf_2`` delay cells ahead of the gate that bring its registers to the free registers' mean
+   * - SRAM branches
+     - 10
+     - ``buf_8`` below the pin edge, ``buf_2`` delay cells ahead of it, and a ``buf_8`` beside the tap when the tap lies more than 300 um away
+     - the SRAM's clock pins, BIST clocks among them
+   * - delay cells for early leaves
+     - as few as the balance needs
+     - ``buf_2``
+     - a leaf group more than 70% of the skew budget ahead of the latest leaf, at either corner
+
+Each level is sized as a whole: from the deepest level up, every buffer of a level takes the next smaller size as long as all of the level's loads keep the level's slew aim at slow, 0.15 ns above the leaves and 0.18 ns at the register pins (about 0.12 ns at typical, against sign-off's clock slew limit of 0.15 ns there). A level is sized as a whole because the builder balances its H-tree for the buffers it chose, and branches of one level stay alike only if their buffers do. Sized one buffer at a time, the tree's spread at slow rose from 0.72 to 1.03 ns on placement estimates, and with every level down to ``buf_4`` its mean arrival rose by 0.8 ns, so ``buf_8`` is the smallest size above the leaves.
+
+Clock nets route on Metal4 (vertical) and Metal5 (horizontal). Metal2 has four times their resistance per micron and Metal5 half the capacitance of the others, and both layers had more than 80% of their tracks free in release 1.0. On the lower layers the tree's long branches, driven by ``buf_8``, spread by -0.33 to +0.57 ns around the mean at slow on global-route parasitics, where placement estimates had shown -0.14 to +0.30 ns; on Metal4 and Metal5 the two agree. The builder does not bend the H-tree round the SRAMs: bent, it left the registers in the lanes between the delay lines up to 0.3 ns later than the rest, and more so at fast than the cells' scaling explains, since those branches ran long wires. The tree's buffers are legalized out of the SRAMs before anything is read.
+
+Over the SRAM columns only Metal5 is left for signals, so no clock reaches an SRAM across it. Each SRAM's clock pins lie on its south edge, which faces the lane's logic. Its clock pins are Metal2 pins within 30 um of the middle of that edge, so its clock buffer stands 5 um below the 40 um pin-edge halo, in the middle of the edge, and reaches the pins over about 50 um of wire across the halo. The lead comes from the tap: the buffer's branch reaches back to the free-tree net within 1,500 um whose arrival, plus the branch's delay and its chain of delay cells, puts the SRAM deepest into its lead window at both corners. The free tree is the part reached from the pin through plain buffers: no SRAM hangs behind a channel's clock gate, which closes during BIST. The delay lines at the west column's two ends found no free-tree net early enough within 800 um, so their branches reach back to an upper level of the H-tree; a tap more than 300 um away gets a buffer of its own beside it, so that the tree net sees one more input rather than the long wire.
+
+The ``cfg_clk`` tree follows the same rules from its pin on the south edge; its registers sit in the south strip and need no balance.
+
+Balance, judged at slow and at fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage, the balance stage and the ECO read the tree at slow and at fast, each corner in a session of its own (``flow/clock_arrivals.tcl``): with three corners loaded the timer gives every pin the slow corner's arrival (run 17: 0.484 ns of spread at slow on global route, then 0.385 ns at fast on the extraction, with three table clocks late at fast). The budgets are the ones above: the skew budget of 0.8 ns and the SRAM window of 0.3 to 0.7 ns at slow, scaled at fast by the ratio of the two corners' mean register arrivals on the tree being built, as the project's clock report scales them, since stages with long wires scale from slow to fast by more than cell stages do. The stages also report sign-off's limit that registers on port paths stand within 0.5 ns of their clock's mean at every corner; with the root at the west edge the ADC registers stand beside the root and the DAC registers at the far end.
+
+The clock tree stage, on placement estimates, in this order: builds the tree and sizes its levels; moves each leaf group whose mean lies more than 20% of the budget after the mean, at either corner, one level up, past the plain buffer that drives it, and takes the move back if the group did not end nearer the mean; puts delay cells ahead of each channel's clock gate, as many as leave the smaller offset from the free registers' mean at the worse corner, and corrects each gate by one on a second reading; hangs each SRAM on its branch, and hangs it again with the delay its branch showed; and gives early leaf groups delay cells. The balance stage does the last step again on global-route parasitics, and moves an SRAM branch whose place in either window lies within a fifth of the window's width from an edge to the tree net within reach that puts it deepest into both windows, taking the move back if the routed result lies nearer an edge. The ECO repairs data paths and electrical items; its clock edits use the same budgets and act only where the routed tree lies beyond 90% of the skew budget or within a fifth of an SRAM window's edge, and each one that it still makes is listed with its reason in the run's record.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The plan's figures as run 20 built it, read at slow and at fast each in a session of its own, against release 1.0's (run 19, and its rebuild's global-route stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - clock tree stage (placement estimates)
+     - balance stage (global route)
+     - budget or limit
+   * - tree cells, clock group at typical
+     - 2,705 cells, 76,533 um2, 37.9 mW (global route)
+     - 1,290 cells, 22,208 um2, 13.8 mW
+     - 1,290 cells, 15.0 mW
+     - 25 mW at sign-off (release 1.1 aim)
+   * - mean ``clk`` register arrival, slow / fast
+     - 3.26 ns at slow (global route); 2.79 / 1.44 ns routed
+     - 2.19 / 0.89 ns
+     - 2.15 / 0.88 ns
+     -
+   * - register spread, slow / fast
+     - 0.484 ns at slow (global route); 0.641 / 0.385 ns routed, before the ECO
+     - 0.253 / 0.093 ns
+     - 0.524 / 0.251 ns
+     - 0.800 / 0.325 to 0.329 ns (scaled on the tree being built)
+   * - SRAM clocks inside both lead windows
+     - 4 of 10 routed, before the ECO
+     - 10 of 10
+     - 10 of 10
+     - all
+   * - port registers from their clock's mean, ``clk`` slow / fast
+     -
+     - 0.152 / 0.056 ns
+     - 0.150 / 0.089 ns
+     - 0.5 ns
+   * - delay cells for balance
+     - 944 (balance stage) and 177 (ECO)
+     - 0 for leaves, 7 ahead of gates, 31 in SRAM branches
+     - 0 more
+     - as few as possible
+
+The mean register arrival, the chip-level insertion delay, falls by about 0.6 ns at slow against release 1.0, and a chip balanced to release 1.0's figure would lose that difference from its port budgets: the integration notes give the figures of the release build.
+
+Power is judged on the final database only. Before routing it is estimated by the same script on global-route parasitics (``CLOCK_POWER_WIRES=global_routing``); for release 1.0 that estimate read 37.9 mW at global route, and sign-off's power check 40.5 mW on the final database, 7% more, which the ECO's 177 delay buffers and the routed wire account for.
+
 Floorplan and margins
 ---------------------
 
 The SRAM read binds the core clock. The two-port macro's clock-to-output at the slow corner is 6.62 ns. With 5% derate (6.95 ns), 0.25 ns setup uncertainty and about 0.1 ns of capture setup, the read-capture register beside the pins leaves about 1.0 ns of the 8.333 ns period, so read data goes straight into that register. The macros' input hold at the slow corner reaches 1.04 ns, so the SRAM clock pins are clocked about 0.5 ns ahead of the register leaves, which pays most of that hold and adds read margin.
 
-The SRAM clock lead is measured against the mean arrival of the ``clk`` register leaves, and it must lie between 0.3 and 0.7 ns at slow. Below 0.3 ns the input hold is no longer mostly paid, and beyond 0.7 ns the paths into the SRAM inputs, launched by registers at about the mean, lose as much setup margin as the hold gains. The register tree gets a skew budget from the same read path. At the mean arrival the read-capture register has 1.03 ns of margin (8.333 ns less 6.95, 0.25 and 0.1), plus the lead of at least 0.3 ns. A capture register that arrives early by half the spread takes that from the margin, and we keep at least 0.9 ns of it for the pin-to-register wire and the corner's variation, so the spread of all ``clk`` register arrivals may be at most 0.8 ns at slow (twice 1.33 less 0.9, rounded down). Register-to-register paths see at most the same figure as pairwise skew, which is under 10% of the period and is absorbed by the setup repair of the routed stages. At fast the budget and the window scale with the tree's insertion delay, by the ratio of the mean register arrivals at the two corners. The tree builder balances on placement estimates, which don't show tree nets detouring round the scenario tables, so the flow balances the leaves again on global-route parasitics. Leaf groups more than 0.45 ns ahead of the latest leaf get delay buffers (0.6 ns in run 16 left 0.403 ns of spread at fast against the scaled 0.351), and each SRAM clock buffer is moved to the nearby tree net that gives it the lead. The ECO rounds read the register and SRAM clock arrivals again on the extraction, at slow and at fast, each corner in a session of its own, since with three corners loaded the timer gives every pin the slow corner's arrival. An SRAM clock is judged by its place in both windows, measured from the nearer edge as a fraction of the window's width, and one within a fifth of an edge is acted on. One ahead of a window gets delay buffers beside its clock buffer. One behind is moved to the ``clk`` tree net within 300 um that puts it deepest into both windows, reckoning the new wire at the present wire's cost per micron; the next round takes the move back if the routed result lies nearer an edge, and may move it once more if it still lies near one. Register leaf nets whose latest arrival lies more than 90% of the budget after the earliest leaf, at either corner, have their leaf buffer moved one level up the tree, past the plain buffer that drives it, as long as that buffer keeps a load of its own; the next round takes the move back unless the leaves came out earlier at every corner whose spread the move was for. The last round makes no move, since no round after it would judge one. Instead it gives leaf nets that lie more than 95% of the budget ahead of the latest leaf, at a corner whose spread exceeds that, a delay buffer beside their leaf buffer, unless the delay would pass a corner's latest leaf or take the setup slack of a path that their registers launch; a delay buffer is a cell and scales with the corners as the budget does. In run 17 the ECO judged at slow alone: the fast spread (0.368 ns against 0.349) was held by about ten leaf nets at the end of the trunk to the scenario tables, 19 buffers deep, and the three tables' clocks that were late at fast had their only suitable tree nets 176 to 285 um away.
+The SRAM clock lead is measured against the mean arrival of the ``clk`` register leaves, and it must lie between 0.3 and 0.7 ns at slow. Below 0.3 ns the input hold is no longer mostly paid, and beyond 0.7 ns the paths into the SRAM inputs, launched by registers at about the mean, lose as much setup margin as the hold gains. The register tree gets a skew budget from the same read path. At the mean arrival the read-capture register has 1.03 ns of margin (8.333 ns less 6.95, 0.25 and 0.1), plus the lead of at least 0.3 ns. A capture register that arrives early by half the spread takes that from the margin, and we keep at least 0.9 ns of it for the pin-to-register wire and the corner's variation, so the spread of all ``clk`` register arrivals may be at most 0.8 ns at slow (twice 1.33 less 0.9, rounded down). Register-to-register paths see at most the same figure as pairwise skew, which is under 10% of the period and is absorbed by the setup repair of the routed stages. At fast the budget and the window scale with the tree's insertion delay, by the ratio of the mean register arrivals at the two corners. How the tree is built and balanced to these budgets is in the clock tree section above. The ECO rounds read the register and SRAM clock arrivals again on the extraction, at slow and at fast, each corner in a session of its own, since with three corners loaded the timer gives every pin the slow corner's arrival. An SRAM clock is judged by its place in both windows, measured from the nearer edge as a fraction of the window's width, and one within a fifth of an edge is acted on. One ahead of a window gets delay buffers beside its clock buffer. One behind is moved to the ``clk`` tree net within 300 um that puts it deepest into both windows, reckoning the new wire at the present wire's cost per micron; the next round takes the move back if the routed result lies nearer an edge, and may move it once more if it still lies near one. Register leaf nets whose latest arrival lies more than 90% of the budget after the earliest leaf, at either corner, have their leaf buffer moved one level up the tree, past the plain buffer that drives it, as long as that buffer keeps a load of its own; the next round takes the move back unless the leaves came out earlier at every corner whose spread the move was for. The last round makes no move, since no round after it would judge one. Instead it gives leaf nets that lie more than 95% of the budget ahead of the latest leaf, at a corner whose spread exceeds that, a delay buffer beside their leaf buffer, unless the delay would pass a corner's latest leaf or take the setup slack of a path that their registers launch; a delay buffer is a cell and scales with the corners as the budget does. In run 17 the ECO judged at slow alone: the fast spread (0.368 ns against 0.349) was held by about ten leaf nets at the end of the trunk to the scenario tables, 19 buffers deep, and the three tables' clocks that were late at fast had their only suitable tree nets 176 to 285 um away.
 
 The outline is a rectangle 1.6 wide to 1 tall at 54% utilization, where utilization is standard-cell area (without fill and decap) plus macro area over the core area. The ten SRAMs take 1,219,000 um2 (5 x 685.49 x 219.77 plus 5 x 784.48 x 118.78). The core is derived from the measured cell area at RTL freeze. The RTL is frozen with this revision of the specification. The measured area (935,000 um2 of cells after scan replacement, 53,000 um2 of ties, and 15% for the clock tree and repair) and the macros give 2,356,000 um2, which at 54% needs 4.36 mm2. The core is 2,640.00 x 1,651.86 um, and the die with its margins 2,660.16 x 1,674.54 um (4.455 mm2). The first plan, with about 1,000,000 um2 of cells after scan, tree and repair, gives about 4.1 mm2, 2,560 um wide and 1,600 um tall.
 

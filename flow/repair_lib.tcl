@@ -1,4 +1,4 @@
-# Repair helpers shared by the clock tree and global route stages
+# Repair procedures of the clock tree stage
 # Chains of the resizer's rebuffer cells
 # repair_timing can string dozens of rebuffer cells one after another on a path and then fail on
 # it: run 20's clock tree stage ended at -0.825 ns on one input-stage path through 48 buf_1 in a

@@ -200,7 +200,19 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 54.1%
+   * - `20 <20_planned_clock_tree.rst>`_
+     - ``make signoff`` from empty in a clean clone with the planned clock tree (release 1.1):
+       sized by level, clock on Metal4 and Metal5, SRAM branches with delay chains, every step
+       judged at slow and fast; landed after the third ECO round; sign-off's power check alone:
+       clock 17.6 mW, total 128.0 mW; own clock report fails one SRAM clock
+     - 15_eco (flow's extraction)
+     - +0.275
+     - 0
+     - +0.086 (fast)
+     - 0
+     - deck not run
+     - 52.9%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 19 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 20 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.

@@ -6,17 +6,45 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.0. The block is **signed off**, and the closure's one run from an empty folder is made: run 19 in `runs/` ran `make signoff` from an empty `build/` in a clean clone, without a stop and with no stage stamp renewed by hand, and its whole `signoff run` on `15_eco` ends SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults). `signoff run --release` on the same build ends SIGNOFF PASS as well (the kit's extra DRC rules, which a release of over 10,000 cells may leave out, were not run). Every project script passes on the same database, the clock report among them, and `signoff/pending` is empty. The build's stage inputs are those of commit 806bc6a; later commits change only documents, records and the pending list.
+Two states stand here: release 1.0, which is signed off, and the work on main toward release 1.1, which is not.
+
+### Release 1.1, in progress: clock power
+
+Release 1.1 cuts the clock tree's power at the same function, outline and targets. Main's flow now builds a tree planned level by level (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. Release 1.0's tree was 2,888 cells (78,320 um2), nearly all `buf_16`, 944 delay buffers of the balance stage among them. The project's sign-off configuration carries release 1.1's goals: the clock group at most 25 mW and the virus total at most 140 mW on sign-off's power check (40.5 and 151.4 mW in release 1.0).
+
+Run 20 in `runs/` is the planned tree's first full build, `make signoff` from an empty folder in a clean clone, with stage inputs of commit c076a61 (the README's figures for release 1.1 come from it). At this commit it has run through the three ECO rounds; the hand-off views and the whole `signoff run` were still running when the session's work landed, so **release 1.1 is not signed off**, and its views, integration notes and insertion delays are not yet renewed. What the build shows on `15_eco`:
+
+| figure | release 1.0 (run 19) | run 20 | source |
+|---|---|---|---|
+| clock group at virus, typical | 40.5 mW | 17.6 mW (aim 25) | sign-off's power check alone (`--only power,goals`) on 15_eco |
+| virus total, typical | 151.4 mW | 128.0 mW (aim 140) | the same |
+| clock tree cells, area | 2,888, 78,320 um2 | 1,808, 27,016 um2 | `scripts/clock_power.tcl` on 15_eco |
+| clock group at virus / chirp workload / BIST | 41.4 / 39.2 / 26.9 mW | 16.5 / 15.7 / 10.7 mW on 12_final | `scripts/power_compare.py` (gate-level activity) |
+| setup, slow / hold, worst corner | +0.067 / +0.085 ns | +0.275 / +0.086 ns | the flow's extraction after the third ECO round (not sign-off's) |
+| register skew at slow / fast | 0.668 / 0.335 ns | 0.632 / 0.322 ns (budgets 0.800 / 0.329) | `scripts/clock_report.tcl` on 15_eco |
+| SRAM clocks inside both lead windows | 10 of 10 | 9 of 10: channel 4's table at -0.289 ns at slow (window -0.7 to -0.3) and -0.081 at fast | the same |
+| mean `clk` register arrival, slow | 2.79 ns | 2.43 ns | the same |
+
+Missed or not yet judged in release 1.1:
+- The own clock report fails on one SRAM clock (channel 4's scenario table): the ECO moved its branch, took the move back, and it ended further out than before the move.
+- The routed tree spreads wider than global route showed (0.761 against 0.524 ns at slow before the ECO), so the ECO still made clock edits: 15 leaf nets moved up, 515 leaf delay buffers, four SRAM branch moves and three delay buffers, each listed in run 20's record. The aim of no clock edits in the ECO is missed; the cause of the difference between global route and the routed tree is not found.
+- Sign-off's other checks, the own scripts other than the clock report and the power script, the hand-off views and the insertion-delay table have not been run or renewed on run 20.
+
+### Release 1.0, signed off
+
+Release 1.0. The block is **signed off**, and the closure's one run from an empty folder is made: run 19 in `runs/` ran `make signoff` from an empty `build/` in a clean clone, without a stop and with no stage stamp renewed by hand, and its whole `signoff run` on `15_eco` ends SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults). `signoff run --release` on the same build ends SIGNOFF PASS as well (the kit's extra DRC rules, which a release of over 10,000 cells may leave out, were not run). Every project script passes on the same database, the clock report among them, and `signoff/pending` was empty then. The build's stage inputs are those of commit 806bc6a (tag v1.0 marks the release's records); main's flow has changed since, so `make signoff` on main builds release 1.1's tree, and release 1.0 is rebuilt from that commit.
 
 Run 19's ECO judges the clocks at slow and at fast, each corner read in a session of its own. The three misses of the project's clock report in run 17 (register skew at fast, and three scenario tables' SRAM clocks late at fast) came from an ECO that could only see the slow corner's arrivals; run 18 and its trials (in its record) found that and led to the changes that run 19 carries.
 
-What is missed or not judged:
+What release 1.0 misses or leaves unjudged:
 - The ECO's second round made setup 0.011 ns worse than its input (+0.078 to +0.067 ns, still met), so the aim that no ECO round worsens setup is missed by that round.
 - The kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells; on this die they ran past 80 minutes in run 06).
 - Current density and the drop at the slow corner are not judged.
 - Layer density is not checked (sign-off's DRC notes it), and the SRAMs are black boxes to DRC and LVS.
 - The SRAMs have a typical Liberty view only, so their power is an estimate.
 - Sign-off's mutant check counts two survivors on the BIST fail bits; sign-off's bench may not reach inside the design, and `scripts/bist_fault.py`, which plants a memory fault from the bench, kills both.
+
+Release 1.0's figures:
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -65,7 +93,7 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check (`scripts/check_floorplan.tcl`). It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (three rounds of one recipe, each on its input's extraction) and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, and an SDC for each mode that stands alone), then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush and chain order, four-state reset check, BIST with a planted memory fault on the RTL and the final netlist, power of three workloads by group and IR drop with maps, which need matplotlib and NumPy from `scripts/requirements.txt`, the earliest output changes, and antennas under a stricter reading of the kit's deck). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (three rounds of one recipe, each on its input's extraction) and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, and an SDC for each mode that stands alone), then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush and chain order, four-state reset check, BIST with a planted memory fault on the RTL and the final netlist, power of three workloads by group and IR drop with maps, which need matplotlib and NumPy from `scripts/requirements.txt`, the earliest output changes, and antennas under a stricter reading of the kit's deck). `scripts/clock_power.tcl` breaks the clock group's power down by tree level, leaf and upper nets, delay buffers, gates, SRAM branches and the `cfg_clk` tree, on a routed database or, as a pre-route estimate, on global-route parasitics (`CLOCK_POWER_WIRES=global_routing`). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
 
 ## Tools
 
