@@ -17,10 +17,30 @@ build (run 19) was rebuilt beside it from tag v1.0 in another folder, for the be
 the clock power; its 15_eco reports the same setup and hold as run 19's (+0.067 / +0.085 ns) and
 the same power of the three workloads in the project's script (155.42, 147.24, 73.75 mW).
 
-State when the session's work landed (03:10): stages 01 to 15_eco done; the hand-off views were
-being written and the whole ``signoff run`` had not started, so neither is part of this record.
-On ``15_eco``, separately: sign-off's power check alone (``signoff run --only power,goals --out
-build/signoff/power``), the project's clock report and the clock power script.
+State when the work landed (03:45): stages 01 to 15_eco, the hand-off views and the whole
+``signoff run`` on ``15_eco`` are done; the project's own scripts that ``make signoff`` runs after
+it were still running and are not part of this record, apart from the clock report and the power
+script, run by hand on ``15_eco``. The whole sign-off run ends SIGNOFF FAIL with 29 passed and one
+failed, record, and frozen, rebuilt, levels and faults not applicable::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    FAIL  record       17 of 21 items passed
+            fail cell_area_um2: 1.0863e+06, recorded as 1.1406e+06 (within 2.28e+04)
+            fail excepted_endpoints: 4008, recorded as 4028 (within 0.02)
+            fail power_mw: 127.96, recorded as 148.71 (within 2.97)
+            fail setup_slack_ns: 0.27544, recorded as 0.083253 (within 0.167)
+
+The record check compares with ``runs/signoff.csv``, which still holds release 1.0's figures; it
+fails because the design changed as intended, and passes once the record is renewed from this run.
+Sign-off's figures: setup +0.275 ns, hold +0.086 ns, power 127.96 mW, clock group 17.59 mW, IR
+drop 0.157%.
 
 Trials before the run
 ---------------------
@@ -264,7 +284,7 @@ The virus still draws the most (6.83 mW above the chirp workload). The pre-route
 clock script on global-route parasitics; on release 1.0 it read 37.9 mW against sign-off's 40.49 mW
 on the final database (sign-off 7% higher) and the routed reading 37.06 mW (sign-off 9% higher).
 Scaled by that, run 20's 14.98 mW at global route and 14.80 mW routed stand for about 16 mW in
-sign-off's check, against the aim of 25 mW; sign-off has not judged run 20 yet.
+sign-off's check, against the aim of 25 mW; sign-off read 17.6 mW after the ECO's 515 delay buffers.
 
 Sign-off's power check on run 20's ``15_eco``, run alone (``--only power,goals``): power passes
 (4 of 4 items), with ``power_mw`` 127.96 and ``clock_power_mw`` 17.59 (sequential 35.43,
@@ -289,9 +309,9 @@ The other nine SRAM clocks pass at both corners. The layout picture of ``15_eco`
 Open after this run
 -------------------
 
-- The whole ``signoff run`` of run 20, its hand-off views, the own scripts other than the clock
-  report and power, and the integration notes' insertion delays (the mean ``clk`` arrival falls
-  from 2.79 to 2.43 ns at slow) are still to be run and renewed.
+- Sign-off's record check: ``runs/signoff.csv`` is to be renewed from this run. The own scripts
+  other than the clock report and power, and the integration notes' insertion delays (the mean
+  ``clk`` arrival falls from 2.79 to 2.43 ns at slow) are still to be run and renewed.
 - One SRAM clock (channel 4's table) outside both windows after the ECO's take-back.
 - The routed tree spreads wider than global route showed, and the ECO made clock edits; the
   comparison of the routed clock wires with the global route's, layer by layer and net by net

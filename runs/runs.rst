@@ -203,14 +203,14 @@ configuration names the make target and what differed from the row above.
    * - `20 <20_planned_clock_tree.rst>`_
      - ``make signoff`` from empty in a clean clone with the planned clock tree (release 1.1):
        sized by level, clock on Metal4 and Metal5, SRAM branches with delay chains, every step
-       judged at slow and fast; landed after the third ECO round; sign-off's power check alone:
-       clock 17.6 mW, total 128.0 mW; own clock report fails one SRAM clock
-     - 15_eco (flow's extraction)
+       judged at slow and fast; whole ``signoff run``: 29 passed, record fails (the record holds
+       release 1.0's figures); clock 17.6 mW, total 128.0 mW; own clock report fails one SRAM clock
+     - sign-off
      - +0.275
      - 0
      - +0.086 (fast)
      - 0
-     - deck not run
+     - 0 (main deck)
      - 52.9%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed

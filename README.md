@@ -12,15 +12,15 @@ Two states stand here: release 1.0, which is signed off, and the work on main to
 
 Release 1.1 cuts the clock tree's power at the same function, outline and targets. Main's flow now builds a tree planned level by level (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. Release 1.0's tree was 2,888 cells (78,320 um2), nearly all `buf_16`, 944 delay buffers of the balance stage among them. The project's sign-off configuration carries release 1.1's goals: the clock group at most 25 mW and the virus total at most 140 mW on sign-off's power check (40.5 and 151.4 mW in release 1.0).
 
-Run 20 in `runs/` is the planned tree's first full build, `make signoff` from an empty folder in a clean clone, with stage inputs of commit c076a61 (the README's figures for release 1.1 come from it). At this commit it has run through the three ECO rounds; the hand-off views and the whole `signoff run` were still running when the session's work landed, so **release 1.1 is not signed off**, and its views, integration notes and insertion delays are not yet renewed. What the build shows on `15_eco`:
+Run 20 in `runs/` is the planned tree's first full build, `make signoff` from an empty folder in a clean clone, with stage inputs of commit c076a61 (the README's figures for release 1.1 come from it). Its whole `signoff run` on `15_eco` ends **SIGNOFF FAIL with 29 passed and one failed, record**: `runs/signoff.csv` still holds release 1.0's recorded figures (power 148.71 mW, setup +0.083 ns, cell area, excepted endpoints), and run 20's figures differ from them by more than the record allows. Timing, electrical, clocks, power, IR (0.157%), DRC, LVS and the goals (release 1.1's among them) pass. Release 1.1 is therefore not signed off, and its views, integration notes and insertion delays are not yet renewed; the project's own scripts after the sign-off had not finished when this landed, apart from the clock report and the power script run by hand. What the build shows on `15_eco`:
 
 | figure | release 1.0 (run 19) | run 20 | source |
 |---|---|---|---|
-| clock group at virus, typical | 40.5 mW | 17.6 mW (aim 25) | sign-off's power check alone (`--only power,goals`) on 15_eco |
+| clock group at virus, typical | 40.5 mW | 17.6 mW (aim 25) | sign-off, run 20 |
 | virus total, typical | 151.4 mW | 128.0 mW (aim 140) | the same |
 | clock tree cells, area | 2,888, 78,320 um2 | 1,808, 27,016 um2 | `scripts/clock_power.tcl` on 15_eco |
 | clock group at virus / chirp workload / BIST | 41.4 / 39.2 / 26.9 mW | 16.5 / 15.7 / 10.7 mW on 12_final | `scripts/power_compare.py` (gate-level activity) |
-| setup, slow / hold, worst corner | +0.067 / +0.085 ns | +0.275 / +0.086 ns | the flow's extraction after the third ECO round (not sign-off's) |
+| setup, slow / hold, worst corner | +0.067 / +0.085 ns | +0.275 / +0.086 ns | sign-off, run 20 |
 | register skew at slow / fast | 0.668 / 0.335 ns | 0.632 / 0.322 ns (budgets 0.800 / 0.329) | `scripts/clock_report.tcl` on 15_eco |
 | SRAM clocks inside both lead windows | 10 of 10 | 9 of 10: channel 4's table at -0.289 ns at slow (window -0.7 to -0.3) and -0.081 at fast | the same |
 | mean `clk` register arrival, slow | 2.79 ns | 2.43 ns | the same |
@@ -28,7 +28,7 @@ Run 20 in `runs/` is the planned tree's first full build, `make signoff` from an
 Missed or not yet judged in release 1.1:
 - The own clock report fails on one SRAM clock (channel 4's scenario table): the ECO moved its branch, took the move back, and it ended further out than before the move.
 - The routed tree spreads wider than global route showed (0.761 against 0.524 ns at slow before the ECO), so the ECO still made clock edits: 15 leaf nets moved up, 515 leaf delay buffers, four SRAM branch moves and three delay buffers, each listed in run 20's record. The aim of no clock edits in the ECO is missed; the cause of the difference between global route and the routed tree is not found.
-- Sign-off's other checks, the own scripts other than the clock report and the power script, the hand-off views and the insertion-delay table have not been run or renewed on run 20.
+- Sign-off's record check fails until the record is renewed from run 20; the own scripts other than the clock report and the power script, the hand-off views and the insertion-delay table have not been run or renewed on run 20.
 
 ### Release 1.0, signed off
 
