@@ -1,7 +1,7 @@
 Chemnitz-DRFM integration notes
 ===============================
 
-Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 19 (``15_eco``), and from the views written from it.
+Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 21 (``15_eco``), the build of release 1.1, and from the views written from it.
 
 Outline and layers
 ------------------
@@ -78,7 +78,7 @@ West and east pins are on Metal3 at a pitch of 3.36 um, south pins on Metal2 at 
      - x = 1,403.52
      - x = 1,458.24
 
-The LEF carries no antenna areas for the pins (the abstract writer writes none), so the chip's router can't judge the gate area behind a pin, nor the block the wire that the chip joins to it. Every input pin drives a buffer next to it, and every output pin is driven by one. The chip should put an ``sg13g2_antennanp`` diode beside each gate that a block output drives and check its own nets into the block's inputs in the chip's GDS. Inside the block, the kit's antenna deck and a stricter reading of it, which counts only a net's own diodes as protection, both find no marker (``scripts/antenna_strict.sh`` on run 19's GDS).
+The LEF carries no antenna areas for the pins (the abstract writer writes none), so the chip's router can't judge the gate area behind a pin, nor the block the wire that the chip joins to it. Every input pin drives a buffer next to it, and every output pin is driven by one. The chip should put an ``sg13g2_antennanp`` diode beside each gate that a block output drives and check its own nets into the block's inputs in the chip's GDS. Inside the block, the kit's antenna deck and a stricter reading of it, which counts only a net's own diodes as protection, both find no marker (``scripts/antenna_strict.sh`` on run 21's GDS).
 
 Clocks
 ------
@@ -98,42 +98,42 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      - pin capacitance (pF)
    * - ``clk``
      - slow
-     - 2.793
-     - 3.168
-     - 2.214 / 3.155
-     - 0.261
+     - 1.982
+     - 2.310
+     - 1.356 / 2.435
+     - 0.223
    * - ``clk``
      - typical
-     - 1.820
-     - 2.015
-     - 1.458 / 2.075
-     - 0.238
+     - 1.268
+     - 1.436
+     - 0.873 / 1.589
+     - 0.205
    * - ``clk``
      - fast
-     - 1.282
-     - 1.380
-     - 1.039 / 1.505
-     - 0.217
+     - 0.863
+     - 0.951
+     - 0.606 / 1.106
+     - 0.187
    * - ``cfg_clk``
      - slow
      - 0.967
-     - 1.323
-     - 0.925 / 1.105
-     - 0.268
+     - 1.338
+     - 0.903 / 1.120
+     - 0.295
    * - ``cfg_clk``
      - typical
-     - 0.667
-     - 0.848
-     - 0.631 / 0.776
-     - 0.242
+     - 0.653
+     - 0.838
+     - 0.614 / 0.746
+     - 0.266
    * - ``cfg_clk``
      - fast
-     - 0.491
-     - 0.583
-     - 0.458 / 0.577
-     - 0.217
+     - 0.464
+     - 0.558
+     - 0.438 / 0.533
+     - 0.238
 
-The register arrivals on ``clk`` spread over 0.67 ns at the slow corner and 0.34 ns at fast (the project's clock report, within its budgets of 0.80 and 0.35 ns), which the block's own timing accounts for.
+The register arrivals on ``clk`` spread over 0.63 ns at the slow corner and 0.32 ns at fast (the project's clock report, within its budgets of 0.80 and 0.33 ns), which the block's own timing accounts for. Release 1.0's mean register arrival on ``clk`` was 0.81 ns later at slow (2.793 ns from an ideal edge), so a chip balanced to release 1.0 must move its own sinks by the differences that the README tabulates.
 
 Port budgets
 ------------
@@ -240,7 +240,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-The block is signed off: the whole sign-off of ``15_eco`` in run 19 and its release run end SIGNOFF PASS, and the project's own checks, the clock report among them, pass.
+The block is signed off: the whole sign-off of ``15_eco`` in run 21 and its release run end SIGNOFF PASS. The project's own checks pass, except the clock report, in which one SRAM clock lies just outside its lead window (below).
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +250,10 @@ The block is signed off: the whole sign-off of ``15_eco`` in run 19 and its rele
      - figure
    * - setup, both modes, three corners
      - signed off
-     - +0.067 ns worst (``func``, slow)
+     - +0.275 ns worst (``func``, slow)
    * - hold, both modes, three corners
      - signed off
-     - +0.085 ns worst (fast)
+     - +0.086 ns worst (fast)
    * - DRC, LVS, antenna, routing
      - signed off
      - 0 markers. The SRAMs are black boxes, and the kit's extra DRC rules were not run
@@ -262,16 +262,16 @@ The block is signed off: the whole sign-off of ``15_eco`` in run 19 and its rele
      - no pin over its limit at any corner
    * - clock slew
      - signed off
-     - 68 ps worst at typical against 150
+     - 84 ps worst at typical against 150
    * - register clock skew and SRAM clock lead
-     - met (the project's own clock report)
-     - skew 0.668 ns at slow and 0.335 ns at fast against 0.800 and a scaled 0.349 ns; all ten SRAM clocks inside their window at both corners
+     - skew met, one SRAM clock missed (the project's own clock report)
+     - skew 0.632 ns at slow and 0.322 ns at fast against 0.800 and a scaled 0.329 ns. Nine of ten SRAM clocks lie inside their window at both corners; channel 4's scenario table is 11 ps late at slow (-0.289 ns against a window ending at -0.300) and 43 ps late at fast (-0.081 against -0.124). Sign-off's timing of that SRAM's paths passes
    * - power
      - estimate
-     - 151.4 mW, of which clock 40.5 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAM share rests on the kit's typical Liberty
+     - 128.0 mW, of which clock 17.6 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAMs are timed on the kit's slow, typical and fast views, but their power share rests on the typical view's power tables alone
    * - static drop
      - signed off at typical
-     - 0.159% (1.90 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.95 mV on VDD, 1.89 mV on VSS; run 19's record)
+     - 0.157% (1.89 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.90 mV on VDD, 1.57 mV on VSS; run 21's record)
    * - current density
      - not checked
      -
@@ -299,7 +299,7 @@ Hand-off views
    * - ``drfm_func.sdc``, ``drfm_shift.sdc``
      - constraints of each mode, for the netlist with the kit's Liberty
 
-The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 19's ``15_eco`` (``scripts/output_timing.tcl``). For the data outputs the two agree within 40 ps; the two handshake outputs change up to 0.7 ns before the view's arc says.
+The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 21's ``15_eco`` (``scripts/output_timing.tcl``). For the data outputs the two agree within 45 ps; the two handshake outputs change up to 0.72 ns before the view's arc says.
 
 .. list-table::
    :header-rows: 1
@@ -308,19 +308,19 @@ The kit's extraction rules hold one process corner, so the slow and fast SPEF ar
      - fast Liberty arc, smallest (ns)
      - earliest change, static timing (ns)
    * - ``dac_i``, ``dac_q``, ``dac_valid``
-     - 1.752
-     - 1.758
+     - 1.258
+     - 1.281
    * - ``cfg_out_data``
-     - 1.013
-     - 1.053
+     - 0.997
+     - 1.039
    * - ``cfg_out_valid``
-     - 1.902
-     - 1.487
+     - 1.842
+     - 1.366
    * - ``cfg_in_ready``
-     - 1.766
-     - 1.049
+     - 1.759
+     - 1.042
 
-The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 19's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way exactly (the views check). Against sign-off they differ where a port path is the worst:
+The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 21's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way exactly (the views check). Against sign-off they differ where a port path is the worst:
 
 .. list-table::
    :header-rows: 1
@@ -329,19 +329,10 @@ The SDC files need nothing outside the views, and they name their units (ns, pF)
      - hand-off SDC (ns)
      - sign-off (ns)
    * - ``func``, typical, setup
-     - 2.273
-     - 2.269
+     - 2.415
+     - 2.401
    * - ``func``, fast, setup
-     - 3.244
-     - 3.249
-   * - ``shift``, slow, setup
-     - 21.088
-     - 21.096
-   * - ``shift``, typical, setup
-     - 22.047
-     - 22.042
-   * - ``shift``, fast, setup
-     - 22.594
-     - 22.586
+     - 3.353
+     - 3.336
 
-Every other worst slack, hold included, agrees to within 1 ps, and the five above to within 8 ps, where a port path is the worst and the reference pins differ.
+Every other worst slack, hold included and the ``shift`` mode's throughout, agrees to within 1 ps, and the two above to within 17 ps, where a port path is the worst and the reference pins differ.

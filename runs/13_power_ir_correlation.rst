@@ -100,7 +100,7 @@ Power by group
 synthesis or the flow named without hierarchy take the group of the registers they feed. The clock
 tree is every cell driving a clock net, clock gates included. A channel row is the whole
 ``g_channel[N].u_channel`` less its SRAMs and clock cells. Channel control is the chirp tree. The
-SRAM rows rest on the kit's typical-only Liberty models and are estimates.
+SRAM rows rest on the power tables of the macros' typical Liberty views and are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -212,7 +212,18 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 52.9%
+   * - `21 <21_release_1_1.rst>`_
+     - release 1.1: ``make signoff`` from empty in a clean clone of 332130c, the record renewed
+       from run 20 beforehand; the same databases as run 20; whole ``signoff run`` and
+       ``--release`` pass; own clock report misses one SRAM clock window
+     - sign-off
+     - +0.275
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0 (main deck)
+     - 52.9%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 20 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 21 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.

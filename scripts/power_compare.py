@@ -161,7 +161,7 @@ def write_table(path, runs, tables, groups, figures):
               f"The {virus} run draws {reported[0] - reported[1]:.2f} mW ({100 * (reported[0] / reported[1] - 1):.1f}%) "
               f"more than the {workload} run and {reported[0] - reported[2]:.2f} mW "
               f"({100 * (reported[0] / reported[2] - 1):.1f}%) more than the {bist} run.", "",
-              "SRAM rows rest on the kit's typical-only Liberty models of the macros and are estimates.",
+              "SRAM rows rest on the power tables of the macros' typical Liberty views and are estimates.",
               "Channel rows hold the whole channel (mixer, oscillator, gain, delay and table control, "
               "channel control) less its SRAMs and clock cells. Channel control is the chirp tree with "
               "the table arbiter. Cells without a hierarchical name take the group of the registers they feed.", ""]

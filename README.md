@@ -6,72 +6,68 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Two states stand here: release 1.0, which is signed off, and the work on main toward release 1.1, which is not.
+Release 1.1 is **signed off**. It cuts the clock tree's power at release 1.0's function, outline and targets: the tree is now planned level by level (specification, clock tree), an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
 
-### Release 1.1, in progress: clock power
+Release 1.1 is run 21 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit 332130c, without a stop, then `signoff run --release` on the same build. Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes except the clock report, which misses one SRAM clock window (below, and in `signoff/pending`). Tag v1.1 marks the commit that holds run 21's records; its stage inputs are those of 332130c. Release 1.0 is run 19, built from commit 806bc6a (tag v1.0), and stays buildable from there.
 
-Release 1.1 cuts the clock tree's power at the same function, outline and targets. Main's flow now builds a tree planned level by level (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. Release 1.0's tree was 2,888 cells (78,320 um2), nearly all `buf_16`, 944 delay buffers of the balance stage among them. The project's sign-off configuration carries release 1.1's goals: the clock group at most 25 mW and the virus total at most 140 mW on sign-off's power check (40.5 and 151.4 mW in release 1.0).
+| target | specification | release 1.0 (run 19) | release 1.1 (run 21) | source |
+|---|---|---|---|---|
+| clock, core | 120 MHz at slow (1.08 V, 125 C) | met, +0.067 ns worst | met, +0.275 ns worst | sign-off |
+| clock, configuration | 60 MHz | met | met | sign-off |
+| hold, both modes, every corner | met | +0.085 ns worst (fast) | +0.086 ns worst (fast) | sign-off |
+| slew, capacitance, fanout | Liberty's and the SRAMs' limits, fanout 8 | met at every corner | met at every corner | sign-off |
+| clock slew | 150 ps at typical | 68 ps worst | 84 ps worst | sign-off |
+| register clock skew | 0.8 ns at slow, scaled at fast | 0.668 ns at slow, 0.335 ns at fast (budget 0.349) | 0.632 ns at slow, 0.322 ns at fast (budget 0.329) | `scripts/clock_report.tcl` on 15_eco |
+| SRAM clock lead | -0.7 to -0.3 ns from the register mean at slow, scaled at fast | 10 of 10 inside at slow and at fast | **9 of 10**: channel 4's table at -0.289 ns at slow and -0.081 ns at fast (windows end at -0.300 and -0.124) | `scripts/clock_report.tcl` on 15_eco |
+| clock group at virus, typical | release 1.1: at most 25 mW | 40.5 mW | 17.6 mW | sign-off power, goal in `signoff/drfm.toml` |
+| power at virus, typical | release 1.1: at most 140 mW | 151.4 mW (SRAMs 49.7) | 128.0 mW (SRAMs 49.7) | sign-off power, goal in `signoff/drfm.toml` |
+| clock tree cells, area | | 2,888 cells, 78,320 um2 | 1,808 cells, 27,016 um2 | `scripts/clock_power.tcl` on 15_eco |
+| virus draws the most | virus above the chirp workload and BIST | virus 155.4, chirp workload 147.2, BIST 73.8 mW | virus 131.5, chirp workload 124.5, BIST 57.8 mW | `scripts/power_compare.py` on 15_eco |
+| clock group, virus / chirp workload / BIST | | 41.4 / 39.2 / 26.9 mW | 18.0 / 17.0 / 11.1 mW | the same |
+| throughput | 120 MS/s | 120.0 MS/s | 120.0 MS/s | bench `test=workload`, sign-off |
+| latency at smallest coarse delay | at most 17 cycles | 16 cycles | 16 cycles | bench `test=latency`, sign-off |
+| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists | the same | sign-off bench and gatesim |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | the same | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | the same | sign-off mutants |
+| cells | planned 32,000, corrected to 67,000 at synthesis | 67,326 logic cells, 84,814 placed | 67,326 logic cells, 83,601 placed | sign-off size and placement |
+| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.1% | the same outline, 52.9% | sign-off placement and goals |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.159% (1.90 mV) | 0.157% (1.89 mV) | sign-off ir |
+| own IR at 1.25 times virus power | 2% (24 mV) on both rails | VDD 2.44 mV, VSS 2.36 mV | VDD 2.38 mV, VSS 1.96 mV | `scripts/ir_report.py` on 15_eco |
+| DRC, LVS, antenna | clean | 0 markers in the main deck, LVS and antenna pass; 0 markers under the stricter antenna reading | the same | sign-off; `scripts/antenna_strict.sh` |
+| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed and its length checked | the same | `scripts/scan_shift.py` on 15_eco |
+| no unknown output after reset | none | none, on all five control and data output groups | the same | `scripts/reset_x_check.py` on 15_eco |
+| memory BIST | a planted fault flags its memory alone | every SRAM in turn, on the RTL and on 15_eco | the same | `scripts/bist_fault.py` |
 
-Run 20 in `runs/` is the planned tree's first full build, `make signoff` from an empty folder in a clean clone, with stage inputs of commit c076a61 (the README's figures for release 1.1 come from it). Its whole `signoff run` on `15_eco` ends **SIGNOFF FAIL with 29 passed and one failed, record**: `runs/signoff.csv` still holds release 1.0's recorded figures (power 148.71 mW, setup +0.083 ns, cell area, excepted endpoints), and run 20's figures differ from them by more than the record allows. Timing, electrical, clocks, power, IR (0.157%), DRC, LVS and the goals (release 1.1's among them) pass. Release 1.1 is therefore not signed off, and its views, integration notes and insertion delays are not yet renewed; the project's own scripts after the sign-off had not finished when this landed, apart from the clock report and the power script run by hand. What the build shows on `15_eco`:
+Power is sign-off's figure at the typical corner, from a simulation without cell delays (no glitch power). The own power and IR figures of each run are in its record, with the maps of `15_eco` (`runs/ir_virus.png`, `runs/ir_workload.png`).
 
-| figure | release 1.0 (run 19) | run 20 | source |
-|---|---|---|---|
-| clock group at virus, typical | 40.5 mW | 17.6 mW (aim 25) | sign-off, run 20 |
-| virus total, typical | 151.4 mW | 128.0 mW (aim 140) | the same |
-| clock tree cells, area | 2,888, 78,320 um2 | 1,808, 27,016 um2 | `scripts/clock_power.tcl` on 15_eco |
-| clock group at virus / chirp workload / BIST | 41.4 / 39.2 / 26.9 mW | 16.5 / 15.7 / 10.7 mW on 12_final | `scripts/power_compare.py` (gate-level activity) |
-| setup, slow / hold, worst corner | +0.067 / +0.085 ns | +0.275 / +0.086 ns | sign-off, run 20 |
-| register skew at slow / fast | 0.668 / 0.335 ns | 0.632 / 0.322 ns (budgets 0.800 / 0.329) | `scripts/clock_report.tcl` on 15_eco |
-| SRAM clocks inside both lead windows | 10 of 10 | 9 of 10: channel 4's table at -0.289 ns at slow (window -0.7 to -0.3) and -0.081 at fast | the same |
-| mean `clk` register arrival, slow | 2.79 ns | 2.43 ns | the same |
+### Insertion delay
 
-Missed or not yet judged in release 1.1:
-- The own clock report fails on one SRAM clock (channel 4's scenario table): the ECO moved its branch, took the move back, and it ended further out than before the move.
-- The routed tree spreads wider than global route showed (0.761 against 0.524 ns at slow before the ECO), so the ECO still made clock edits: 15 leaf nets moved up, 515 leaf delay buffers, four SRAM branch moves and three delay buffers, each listed in run 20's record. The aim of no clock edits in the ECO is missed; the cause of the difference between global route and the routed tree is not found.
-- Sign-off's record check fails until the record is renewed from run 20; the own scripts other than the clock report and the power script, the hand-off views and the insertion-delay table have not been run or renewed on run 20.
+The chip balances its tree against the block's mean register arrival, so a chip balanced to release 1.0 must take up the difference below in its port budgets. The figures come from the hand-off views of each release (integration notes, clocks): the mean register arrival from an ideal edge at the pin, and in brackets with an `sg13g2_buf_4` driving the pin, as sign-off times the block.
 
-### Release 1.0, signed off
+| clock | corner | release 1.0 (ns) | release 1.1 (ns) | difference (ns) |
+|---|---|---|---|---|
+| `clk` | slow | 2.793 (3.168) | 1.982 (2.310) | -0.811 (-0.858) |
+| `clk` | typical | 1.820 (2.015) | 1.268 (1.436) | -0.552 (-0.579) |
+| `clk` | fast | 1.282 (1.380) | 0.863 (0.951) | -0.419 (-0.429) |
+| `cfg_clk` | slow | 0.967 (1.323) | 0.967 (1.338) | 0.000 (+0.015) |
+| `cfg_clk` | typical | 0.667 (0.848) | 0.653 (0.838) | -0.014 (-0.010) |
+| `cfg_clk` | fast | 0.491 (0.583) | 0.464 (0.558) | -0.027 (-0.025) |
 
-Release 1.0. The block is **signed off**, and the closure's one run from an empty folder is made: run 19 in `runs/` ran `make signoff` from an empty `build/` in a clean clone, without a stop and with no stage stamp renewed by hand, and its whole `signoff run` on `15_eco` ends SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults). `signoff run --release` on the same build ends SIGNOFF PASS as well (the kit's extra DRC rules, which a release of over 10,000 cells may leave out, were not run). Every project script passes on the same database, the clock report among them, and `signoff/pending` was empty then. The build's stage inputs are those of commit 806bc6a (tag v1.0 marks the release's records); main's flow has changed since, so `make signoff` on main builds release 1.1's tree, and release 1.0 is rebuilt from that commit.
+### Open, missed or not judged
 
-Run 19's ECO judges the clocks at slow and at fast, each corner read in a session of its own. The three misses of the project's clock report in run 17 (register skew at fast, and three scenario tables' SRAM clocks late at fast) came from an ECO that could only see the slow corner's arrivals; run 18 and its trials (in its record) found that and led to the changes that run 19 carries.
+In release 1.1:
+- One SRAM clock lies outside its lead window at both corners (channel 4's scenario table, 11 ps late at slow and 43 ps at fast). The ECO moved its branch to a higher tree net, took the move back a round later, and in that round hung SRAM 7's branch on the same tap net, whose edge then came 0.135 ns later. The move's estimate does not count the load that a branch adds to its tap. Sign-off's timing passes with it, since the SRAM's paths have margin (setup +0.275 ns, hold +0.086 ns).
+- The ECO still makes clock edits, against the aim of none: 15 leaf nets moved up the tree, 515 leaf delay buffers, four SRAM branch moves (one taken back) and three SRAM delay buffers, each listed in run 20's record. They follow from the routed tree spreading wider than global route showed (0.761 against 0.524 ns at slow); the cause of that difference is not yet found.
+- The global route stage keeps the rebuffer chains that its setup repair strings, because removing them there crashes the router; the later stages end with setup met.
 
-What release 1.0 misses or leaves unjudged:
-- The ECO's second round made setup 0.011 ns worse than its input (+0.078 to +0.067 ns, still met), so the aim that no ECO round worsens setup is missed by that round.
-- The kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells; on this die they ran past 80 minutes in run 06).
+In both releases:
+- Sign-off's equivalence check of the final netlist against the RTL proves 19,863 of its 19,870 compare points. Seven register next states rest on 64 random runs of 20,000 cycles, not on a proof: `mixed_q[10]` of channel 2's mixer, `mixed_i[10]`, `mixed_i[12]` and `mixed_q[10]` of channel 3's, `mixed_q[10]` of channel 4's, and `product_i_low[20]` and `product_phase_low[20]` of the input stage. All seven are bits of multiplier products, which the SAT solver did not decide in its time. A proof of those seven cones alone, given more time, or a word-level proof of the multipliers against their gate-level mapping would close it.
+- The kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells; on this die they ran past 80 minutes in run 06). Layer density is not checked (sign-off's DRC notes it), and the SRAMs are black boxes to DRC and LVS.
 - Current density and the drop at the slow corner are not judged.
-- Layer density is not checked (sign-off's DRC notes it), and the SRAMs are black boxes to DRC and LVS.
-- The SRAMs have a typical Liberty view only, so their power is an estimate.
+- The SRAMs are timed on the kit's slow, typical and fast Liberty views. Power, theirs included, is judged at the typical corner only, and the SRAMs' share rests on their Liberty power tables, not on a simulation of the macro.
 - Sign-off's mutant check counts two survivors on the BIST fail bits; sign-off's bench may not reach inside the design, and `scripts/bist_fault.py`, which plants a memory fault from the bench, kills both.
 
-Release 1.0's figures:
-
-| target | specification | measured | source |
-|---|---|---|---|
-| clock, core | 120 MHz at slow (1.08 V, 125 C) | met, +0.067 ns worst | sign-off, run 19 |
-| clock, configuration | 60 MHz | met | sign-off, run 19 |
-| hold, both modes, every corner | met | met, +0.085 ns worst (fast) | sign-off, run 19 |
-| slew, capacitance, fanout | Liberty's and the SRAMs' limits, fanout 8 | met at every corner | sign-off, run 19 |
-| clock slew | 150 ps at typical | 68 ps worst | sign-off, run 19 |
-| register clock skew | 0.8 ns at slow, scaled to 0.349 ns at fast | 0.668 ns at slow, 0.335 ns at fast | `scripts/clock_report.tcl` on 15_eco, run 19 |
-| SRAM clock lead | -0.7 to -0.3 ns from the register mean at slow, scaled at fast | 10 of 10 inside at slow and at fast | `scripts/clock_report.tcl` on 15_eco, run 19 |
-| throughput | 120 MS/s | 120.0 MS/s | bench `test=workload`, sign-off run 19 |
-| latency at smallest coarse delay | at most 17 cycles | 16 cycles | bench `test=latency`, sign-off run 19 |
-| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists passes | sign-off bench and gatesim, run 19 |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, run 19 |
-| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | sign-off mutants, run 19 |
-| cells | planned 32,000, corrected to 67,000 at synthesis | 67,326 logic cells, 84,814 placed | sign-off size and placement, run 19 |
-| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.1% | sign-off placement and goals, run 19 |
-| power, virus | the workload with the most power | 151.4 mW at the typical corner (clock tree 40.5, SRAMs 49.7, estimate) | sign-off power, run 19 |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.159% (1.90 mV), fed over the five TopMetal1 pin stripes per rail | sign-off ir, run 19 |
-| virus draws the most | virus above the chirp workload and BIST | virus 155.4 mW, chirp workload 147.2 mW, BIST 73.8 mW | `scripts/power_compare.py` on 15_eco, run 19 |
-| own IR at 1.25 times virus power | 2% (24 mV) on both rails | VDD 2.44 mV, VSS 2.36 mV | `scripts/ir_report.py` on 15_eco, run 19 |
-| DRC, LVS, antenna | clean | 0 markers in the main deck, LVS and antenna pass; 0 markers under the stricter antenna reading | sign-off, run 19; `scripts/antenna_strict.sh` |
-| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed and its length checked | `scripts/scan_shift.py` on 15_eco, run 19 |
-| no unknown output after reset | none | none, on all five control and data output groups | `scripts/reset_x_check.py` on 15_eco, run 19 |
-| memory BIST | a planted fault flags its memory alone | every SRAM in turn, on the RTL and on 15_eco | `scripts/bist_fault.py`, run 19 |
-
-The own power and IR figures of run 19 are in its record (`runs/ir_virus.png` and `runs/ir_workload.png` are the maps of `15_eco`).
+In release 1.0 alone: the ECO's second round made setup 0.011 ns worse than its input (+0.078 to +0.067 ns, still met), against the aim that no ECO round worsens setup.
 
 This is a flat block, so there is one level and no flat-timing script. IR drop is taken from the block's supply pins, the five full-height TopMetal1 tap stripes of each rail that the chip's TopMetal2 straps cover, as the specification describes.
 
