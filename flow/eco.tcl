@@ -52,11 +52,11 @@ set eco_driver_slack 0.2
 set eco_driver_buffer sg13g2_buf_8
 # The clock figures are those of the clock tree and balance stages (clock_lib.tcl: the SRAM clock
 # lead window and the register skew budget at slow, scaled at fast by the ratio of the mean
-# register arrivals of the tree being built). The ECO acts on an SRAM clock whose place in either
-# window lies within eco_sram_margin of the window's width from an edge, as the balance stage
-# does, and on the register leaves that lie beyond eco_skew_aim of the budget from the earliest
-# leaf.
-set eco_sram_margin $sram_clock_margin
+# register arrivals of the tree being built). The ECO acts on an SRAM clock that lies outside
+# either window, and on the register leaves that lie beyond eco_skew_aim of the budget from the
+# earliest leaf. Run 20 moved an SRAM clock that lay inside both windows, near an edge, and it
+# ended outside them.
+set eco_sram_margin 0.0
 set eco_skew_aim 0.9
 set eco_skew_fill 0.95
 # An SRAM clock buffer may join a tree net whose nearest pin lies this far away (run 17's three
@@ -385,8 +385,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
     # both corners' windows. One ahead of them gets delay buffers beside its clock buffer, each
     # worth about clock_gate_step at slow. One behind them has its buffer sized up and is moved to
     # the tree net within reach that puts it deepest into both windows; the next round reads the
-    # routed result, takes the move back if it left the clock nearer an edge, and may move it once
-    # more if it stays near one. The last round makes no move, since no round would judge it.
+    # routed result, takes the move back, with the buffer's old size, if it left the clock nearer an
+    # edge, and may move it once more if it stays outside. The last round makes no move, since no round would judge it.
     # The free tree only, reached from the port through plain buffers: a channel's gated branch
     # stops during BIST, which needs the SRAMs
     set tree_nets {}
@@ -395,29 +395,42 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
     set sram_delays 0
     set sram_moves 0
     set sram_back 0
+    # Moves of the last round first, so that no branch joins a net that one returns to
+    set taken_back {}
+    foreach buffer [get_cells sram_clock_buffer_*] {
+        set db_buffer [sta::sta_to_db_inst $buffer]
+        set move [odb::dbStringProperty_find $db_buffer eco_clock_move]
+        if {$move eq "NULL"} continue
+        lassign [$move getValue] old_net_name old_margin judged old_master
+        if {$judged} continue
+        $move setValue [list $old_net_name $old_margin 1 $old_master]
+        set name [get_full_name $buffer]
+        set db_input [sram_branch_input $db_buffer]
+        set margin [window_margin [corner_sram_offsets $db_buffer]]
+        if {$margin >= $old_margin} {
+            puts [format "ECO: %s margin %.2f after its move from %s (%.2f), kept" $name $margin $old_net_name $old_margin]
+            continue
+        }
+        lappend extra_touched [$db_input getNet]
+        $db_input disconnect
+        $db_input connect [$block findNet $old_net_name]
+        dict incr added_loads $old_net_name
+        if {$old_master ne "" && $old_master ne [[$db_buffer getMaster] getName]} {
+            replace_cell $buffer [lindex [get_lib_cells */$old_master] 0]
+        }
+        lappend taken_back $name
+        incr sram_back
+        puts [format "ECO: %s margin %.2f after its move, back to %s (%.2f) as %s" $name $margin $old_net_name $old_margin $old_master]
+    }
     foreach buffer [get_cells sram_clock_buffer_*] {
         set name [get_full_name $buffer]
+        if {$name in $taken_back} continue
         set db_buffer [sta::sta_to_db_inst $buffer]
         # the head of the SRAM's branch: its delay chain, if it has one, moves with it
         set db_input [sram_branch_input $db_buffer]
         set offsets [corner_sram_offsets $db_buffer]
         set margin [window_margin $offsets]
         set move [odb::dbStringProperty_find $db_buffer eco_clock_move]
-        if {$move ne "NULL"} {
-            lassign [$move getValue] old_net_name old_margin judged
-            if {!$judged} {
-                $move setValue [list $old_net_name $old_margin 1]
-                if {$margin < $old_margin} {
-                    lappend extra_touched [$db_input getNet]
-                    $db_input disconnect
-                    $db_input connect [$block findNet $old_net_name]
-                    incr sram_back
-                    puts [format "ECO: %s margin %.2f after its move, back to %s (%.2f)" $name $margin $old_net_name $old_margin]
-                    continue
-                }
-                puts [format "ECO: %s margin %.2f after its move from %s (%.2f), kept" $name $margin $old_net_name $old_margin]
-            }
-        }
         if {$margin >= $eco_sram_margin} continue
 
         # Ahead of a window: delay buffers, if some number of them puts the clock deeper into both
@@ -448,6 +461,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         }
 
         # Behind a window: the buffer goes one size up in any case, which keeps its wires
+        set master_before [[$db_buffer getMaster] getName]
         set larger [next_size $buffer]
         if {$larger ne ""} { replace_cell $buffer $larger }
         set sizing [expr {$larger eq "" ? "at its largest size" : "one size up"}]
@@ -468,10 +482,13 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
             set after($corner) [expr {[dict get $offsets $corner] + [lindex [dict get $clock_figures $corner] 0] - $input_arrival}]
         }
         set best ""
+        # A net that another branch joined or returned to in this round is left out: the estimate
+        # takes a net's own arrival as fixed, and in run 20 two long branches on one tap net slowed
+        # its buffer by 0.135 ns at slow.
         foreach net $tree_nets {
             if {$net eq [$db_input getNet]} continue
+            if {[dict exists $added_loads [$net getName]]} continue
             set loads [llength [net_loads $net]]
-            if {[dict exists $added_loads [$net getName]]} { incr loads [dict get $added_loads [$net getName]] }
             if {$loads >= $clock_cluster_size} continue
             # the clk tree only: cfg_clk's nets have no arrival here
             set tree_driver [net_driver $net]
@@ -503,9 +520,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$violations && !$fanout_count && !
         }
         set old_net [$db_input getNet]
         if {$move eq "NULL"} {
-            odb::dbStringProperty_create $db_buffer eco_clock_move [list [$old_net getName] $margin 0]
+            odb::dbStringProperty_create $db_buffer eco_clock_move [list [$old_net getName] $margin 0 $master_before]
         } else {
-            $move setValue [list [$old_net getName] $margin 0]
+            $move setValue [list [$old_net getName] $margin 0 $master_before]
         }
         lappend extra_touched $old_net
         $db_input disconnect

@@ -46,8 +46,8 @@ set synchronizer_first_stage {first_stage}
 
 # Routing
 set signal_layers Metal2-Metal5
-# Clock nets route on Metal4 (vertical) and Metal5 (horizontal): a quarter of Metal2's resistance
-# per micron and, on Metal5, half its capacitance. On the lower layers the planned tree's long
+# Clock nets route on Metal4 (vertical) and Metal5 (horizontal), at a quarter of Metal2's resistance
+# per micron. On the lower layers the planned tree's long
 # branches, driven by buf_8, spread by -0.33 to +0.57 ns at slow on global-route parasitics
 # where placement estimates had shown -0.14 to +0.30. Both layers had more than 80% of their
 # tracks free in release 1.0. Placement estimates of clock wires take the two layers' mean.
@@ -63,6 +63,15 @@ set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 # Extracted capacitance at each corner, maximum RC at slow and minimum at fast
 set rc_corner_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# Estimate corrections (pF/um, kOhm a cut, typical). The platform gives Metal5 0.086 fF/um and
+# each via 2 ohm. On run 20's routed clock tree the extraction found 0.155 fF/um on Metal5, as on
+# Metal4, once the wires have neighbours, and the LEF gives Via1 to Via4 20 ohm. With the
+# platform's values, global route read the register spread as 0.524 ns at slow and the routed tree
+# had 0.761; on the same guides these two corrections read 0.730.
+set estimate_layer_capacitance {Metal5 1.55e-4}
+set estimate_vias {Via1 Via2 Via3 Via4}
+set estimate_via_resistance 20e-3
 set route_threads 8
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 

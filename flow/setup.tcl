@@ -68,14 +68,27 @@ proc read_flow_constraints {} {
     read_sdc $::flow_sdc
     source $::platform/setRC.tcl
 
+    # The platform's layer values, with the corrections from settings.tcl
+    set text [exec cat $::platform/setRC.tcl]
+    set layer_rc [dict create]
+    foreach {- layer resistance capacitance} [regexp -all -inline -line \
+            {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+        dict set layer_rc $layer [list $resistance $capacitance]
+    }
+    dict for {layer capacitance} $::estimate_layer_capacitance {
+        dict set layer_rc $layer [list [lindex [dict get $layer_rc $layer] 0] $capacitance]
+    }
+
     # Estimates take each corner's capacitance scale, as the extraction read back does. With the
     # platform's values alone, global route read setup 0.8 ns better than the routed block (run 12).
-    set text [exec cat $::platform/setRC.tcl]
     foreach corner [dict keys $::corners] {
         set scale [dict get $::rc_corner_scale $corner]
-        foreach {- layer resistance capacitance} [regexp -all -inline -line \
-                {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+        dict for {layer rc} $layer_rc {
+            lassign $rc resistance capacitance
             set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach via $::estimate_vias {
+            set_layer_rc -corner $corner -via $via -resistance $::estimate_via_resistance
         }
         foreach {- kind resistance capacitance} [regexp -all -inline -line \
                 {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
@@ -85,9 +98,8 @@ proc read_flow_constraints {} {
         set resistance 0.0
         set capacitance 0.0
         foreach layer $::clock_wire_layers {
-            if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
-                error "no RC for clock layer $layer"
-            }
+            if {![dict exists $layer_rc $layer]} { error "no RC for clock layer $layer" }
+            lassign [dict get $layer_rc $layer] r c
             set resistance [expr {$resistance + $r / [llength $::clock_wire_layers]}]
             set capacitance [expr {$capacitance + $c / [llength $::clock_wire_layers]}]
         }
