@@ -5,16 +5,16 @@ drfm,bench_virus_end_ns,36631.9
 drfm,bench_virus_start_ns,2533.2
 drfm,bench_workload_end_ns,66026.5
 drfm,bench_workload_start_ns,2016.6
-drfm,cell_area_um2,1.08629e+06
+drfm,cell_area_um2,1.09895e+06
 drfm,core_area_um2,4.36091e+06
 drfm,die_area_um2,4.45454e+06
-drfm,excepted_endpoints,4008
+drfm,excepted_endpoints,4026
 drfm,exceptions,16
-drfm,hold_slack_ns,0.086244
+drfm,hold_slack_ns,0.101366
 drfm,max_delays_ns,48.333
 drfm,period_ns,8.333
-drfm,power_mw,127.96
-drfm,setup_slack_ns,0.275442
+drfm,power_mw,131.451
+drfm,setup_slack_ns,0.166492
 drfm,synth_cells,70968
-drfm,timed_endpoints,25197
-drfm,wire_length_um,4.06145e+06
+drfm,timed_endpoints,25206
+drfm,wire_length_um,4.07856e+06
