@@ -369,7 +369,7 @@ Plan
 
 Each level is sized as a whole: from the deepest level up, every buffer of a level takes the next smaller size as long as all of the level's loads keep the level's slew aim at slow, 0.15 ns above the leaves and 0.18 ns at the register pins (about 0.12 ns at typical, against sign-off's clock slew limit of 0.15 ns there). A level is sized as a whole because the builder balances its H-tree for the buffers it chose, and branches of one level stay alike only if their buffers do. Sized one buffer at a time, the tree's spread at slow rose from 0.72 to 1.03 ns on placement estimates, and with every level down to ``buf_4`` its mean arrival rose by 0.8 ns, so ``buf_8`` is the smallest size above the leaves.
 
-Clock nets route on Metal4 (vertical) and Metal5 (horizontal). Metal2 has four times their resistance per micron and Metal5 half the capacitance of the others, and both layers had more than 80% of their tracks free in release 1.0. On the lower layers the tree's long branches, driven by ``buf_8``, spread by -0.33 to +0.57 ns around the mean at slow on global-route parasitics, where placement estimates had shown -0.14 to +0.30 ns; on Metal4 and Metal5 the two agree. The builder does not bend the H-tree round the SRAMs: bent, it left the registers in the lanes between the delay lines up to 0.3 ns later than the rest, and more so at fast than the cells' scaling explains, since those branches ran long wires. The tree's buffers are legalized out of the SRAMs before anything is read.
+Clock nets route on Metal4 (vertical) and Metal5 (horizontal). Metal2 has four times their resistance per micron, and both layers had more than 80% of their tracks free in release 1.0. On the lower layers the tree's long branches, driven by ``buf_8``, spread by -0.33 to +0.57 ns around the mean at slow on global-route parasitics, where placement estimates had shown -0.14 to +0.30 ns; on Metal4 and Metal5 the two agree. The builder does not bend the H-tree round the SRAMs: bent, it left the registers in the lanes between the delay lines up to 0.3 ns later than the rest, and more so at fast than the cells' scaling explains, since those branches ran long wires. The tree's buffers are legalized out of the SRAMs before anything is read.
 
 Over the SRAM columns only Metal5 is left for signals, so no clock reaches an SRAM across it. Each SRAM's clock pins lie on its south edge, which faces the lane's logic. Its clock pins are Metal2 pins within 30 um of the middle of that edge, so its clock buffer stands 5 um below the 40 um pin-edge halo, in the middle of the edge, and reaches the pins over about 50 um of wire across the halo. The lead comes from the tap: the buffer's branch reaches back to the free-tree net within 1,500 um whose arrival, plus the branch's delay and its chain of delay cells, puts the SRAM deepest into its lead window at both corners. The free tree is the part reached from the pin through plain buffers: no SRAM hangs behind a channel's clock gate, which closes during BIST. The delay lines at the west column's two ends found no free-tree net early enough within 800 um, so their branches reach back to an upper level of the H-tree; a tap more than 300 um away gets a buffer of its own beside it, so that the tree net sees one more input rather than the long wire.
 
@@ -380,7 +380,9 @@ Balance, judged at slow and at fast
 
 The clock tree stage, the balance stage and the ECO read the tree at slow and at fast, each corner in a session of its own (``flow/clock_arrivals.tcl``): with three corners loaded the timer gives every pin the slow corner's arrival (run 17: 0.484 ns of spread at slow on global route, then 0.385 ns at fast on the extraction, with three table clocks late at fast). The budgets are the ones above: the skew budget of 0.8 ns and the SRAM window of 0.3 to 0.7 ns at slow, scaled at fast by the ratio of the two corners' mean register arrivals on the tree being built, as the project's clock report scales them, since stages with long wires scale from slow to fast by more than cell stages do. The stages also report sign-off's limit that registers on port paths stand within 0.5 ns of their clock's mean at every corner; with the root at the west edge the ADC registers stand beside the root and the DAC registers at the far end.
 
-The clock tree stage, on placement estimates, in this order: builds the tree and sizes its levels; moves each leaf group whose mean lies more than 20% of the budget after the mean, at either corner, one level up, past the plain buffer that drives it, and takes the move back if the group did not end nearer the mean; puts delay cells ahead of each channel's clock gate, as many as leave the smaller offset from the free registers' mean at the worse corner, and corrects each gate by one on a second reading; hangs each SRAM on its branch, and hangs it again with the delay its branch showed; and gives early leaf groups delay cells. The balance stage does the last step again on global-route parasitics, and moves an SRAM branch whose place in either window lies within a fifth of the window's width from an edge to the tree net within reach that puts it deepest into both windows, taking the move back if the routed result lies nearer an edge. The ECO repairs data paths and electrical items; its clock edits use the same budgets and act only where the routed tree lies beyond 90% of the skew budget or within a fifth of an SRAM window's edge, and each one that it still makes is listed with its reason in the run's record.
+The clock tree stage, on placement estimates, in this order: builds the tree and sizes its levels; moves each leaf group whose mean lies more than 20% of the budget after the mean, at either corner, one level up, past the plain buffer that drives it, and takes the move back if the group did not end nearer the mean; puts delay cells ahead of each channel's clock gate, as many as leave the smaller offset from the free registers' mean at the worse corner, and corrects each gate by one on a second reading; hangs each SRAM on its branch, and hangs it again with the delay its branch showed; and gives early leaf groups delay cells. The balance stage does the last step again on global-route parasitics, and moves an SRAM branch whose place in either window lies within a fifth of the window's width from an edge to the tree net within reach that puts it deepest into both windows, taking the move back if the routed result lies nearer an edge. The ECO repairs data paths and electrical items; its clock edits use the same budgets and act only where the routed tree lies beyond 90% of the skew budget or an SRAM clock outside its window, and each one that it still makes is listed with its reason in the run's record. A clock inside its window is left alone even near an edge: in run 20 the ECO moved such a branch, and it ended outside (run 21's record).
+
+The balance is only as good as the parasitics it reads. Global route's estimate takes the platform's per-layer values, which give Metal5 0.086 fF/um and each via 2 ohm. The extraction of run 20's routed tree found 0.155 fF/um on Metal5, about as on Metal4, once the wires have neighbours, and the LEF gives Via1 to Via4 20 ohm. With the platform's values global route read the spread at slow as 0.524 ns and the routed tree had 0.761 ns, so the ECO still balanced the tree. The flow's estimate therefore takes those two values, at global route and for clock wires on placement; run 22 then routed to 0.592 ns against 0.480 ns at global route, and its ECO made no balancing edit. Coupling varies from net to net, so the estimate reads the mean arrival about 0.2 ns late at slow.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

@@ -223,7 +223,19 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 52.9%
+   * - `22 <22_estimate_rc.rst>`_
+     - trial on main: global-route estimate with Metal5 at 0.155 fF/um and vias at 20 ohm, ECO
+       leaves SRAM clocks inside their windows; routed spread 0.592 / 0.263 ns, no balancing edit
+       in the ECO, own clock report passes, whole ``signoff run`` passes; clock 20.9 mW, total
+       131.5 mW
+     - sign-off
+     - +0.166
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (main deck)
+     - 53.2%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 21 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 22 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.

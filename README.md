@@ -40,6 +40,12 @@ Release 1.1 is run 21 in `runs/`: `make signoff` from an empty `build/` in a cle
 
 Power is sign-off's figure at the typical corner, from a simulation without cell delays (no glitch power). The own power and IR figures of each run are in its record, with the maps of `15_eco` (`runs/ir_virus.png`, `runs/ir_workload.png`).
 
+### On main after release 1.1
+
+Main's flow has moved on from release 1.1 in two ways, and is not released. Global route and the placement estimate of clock wires now take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of run 20's tree showed, where the platform gives 0.086 fF/um and 2 ohm. With the platform's values global route had read the tree's spread at slow as 0.524 ns and the routed tree had 0.761 ns, so the ECO of release 1.1 still balanced the tree. The ECO also edits an SRAM clock only if it lies outside a window, and no longer stacks two branches on one tap net in a round.
+
+Run 22 in `runs/` is the trial: `make views` from an empty folder, then sign-off. The routed tree spread 0.592 / 0.263 ns at slow / fast before the ECO, all ten SRAM clocks lay inside both windows, and the ECO made no clock edit beyond one leaf buffer sized up for its slew. The own clock report passes (0.575 / 0.257 ns, ten of ten). Setup is +0.166 ns and hold +0.101 ns. The price is power: the balance stage gives early leaf groups 1,602 delay buffers, and the clock group reads 20.9 mW and the virus total 131.5 mW in sign-off (aims 25 and 140), against release 1.1's 17.6 and 128.0 mW. `runs/signoff.csv` on main holds run 22's figures. Its whole `signoff run` on `15_eco` ends SIGNOFF PASS; the own scripts other than the clock report were not run on it, and no release run has been made from main.
+
 ### Insertion delay
 
 The chip balances its tree against the block's mean register arrival, so a chip balanced to release 1.0 must take up the difference below in its port budgets. The figures come from the hand-off views of each release (integration notes, clocks): the mean register arrival from an ideal edge at the pin, and in brackets with an `sg13g2_buf_4` driving the pin, as sign-off times the block.
