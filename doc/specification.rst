@@ -437,7 +437,7 @@ Floorplan and margins
 
 The SRAM read binds the core clock. The two-port macro's clock-to-output at the slow corner is 6.62 ns. With 5% derate (6.95 ns), 0.25 ns setup uncertainty and about 0.1 ns of capture setup, the read-capture register beside the pins leaves about 1.0 ns of the 8.333 ns period, so read data goes straight into that register. The macros' input hold at the slow corner reaches 1.04 ns, so the SRAM clock pins are clocked about 0.5 ns ahead of the register leaves, which pays most of that hold and adds read margin.
 
-The SRAM clock lead is measured against the mean arrival of the ``clk`` register leaves, and it must lie between 0.3 and 0.7 ns at slow. Below 0.3 ns the input hold is no longer mostly paid, and beyond 0.7 ns the paths into the SRAM inputs, launched by registers at about the mean, lose as much setup margin as the hold gains. The register tree gets a skew budget from the same read path. At the mean arrival the read-capture register has 1.03 ns of margin (8.333 ns less 6.95, 0.25 and 0.1), plus the lead of at least 0.3 ns. A capture register that arrives early by half the spread takes that from the margin, and we keep at least 0.9 ns of it for the pin-to-register wire and the corner's variation, so the spread of all ``clk`` register arrivals may be at most 0.8 ns at slow (twice 1.33 less 0.9, rounded down). Register-to-register paths see at most the same figure as pairwise skew, which is under 10% of the period and is absorbed by the setup repair of the routed stages. At fast the budget and the window scale with the tree's insertion delay, by the ratio of the mean register arrivals at the two corners. How the tree is built and balanced to these budgets is in the clock tree section above. The ECO rounds read the register and SRAM clock arrivals again on the extraction, at slow and at fast, each corner in a session of its own, since with three corners loaded the timer gives every pin the slow corner's arrival. An SRAM clock is judged by its place in both windows, measured from the nearer edge as a fraction of the window's width, and one within a fifth of an edge is acted on. One ahead of a window gets delay buffers beside its clock buffer. One behind is moved to the ``clk`` tree net within 300 um that puts it deepest into both windows, reckoning the new wire at the present wire's cost per micron; the next round takes the move back if the routed result lies nearer an edge, and may move it once more if it still lies near one. Register leaf nets whose latest arrival lies more than 90% of the budget after the earliest leaf, at either corner, have their leaf buffer moved one level up the tree, past the plain buffer that drives it, as long as that buffer keeps a load of its own; the next round takes the move back unless the leaves came out earlier at every corner whose spread the move was for. The last round makes no move, since no round after it would judge one. Instead it gives leaf nets that lie more than 95% of the budget ahead of the latest leaf, at a corner whose spread exceeds that, a delay buffer beside their leaf buffer, unless the delay would pass a corner's latest leaf or take the setup slack of a path that their registers launch; a delay buffer is a cell and scales with the corners as the budget does. In run 17 the ECO judged at slow alone: the fast spread (0.368 ns against 0.349) was held by about ten leaf nets at the end of the trunk to the scenario tables, 19 buffers deep, and the three tables' clocks that were late at fast had their only suitable tree nets 176 to 285 um away.
+The SRAM clock lead is measured against the mean arrival of the ``clk`` register leaves, and it must lie between 0.3 and 0.7 ns at slow. Below 0.3 ns the input hold is no longer mostly paid, and beyond 0.7 ns the paths into the SRAM inputs, launched by registers at about the mean, lose as much setup margin as the hold gains. The register tree gets a skew budget from the same read path. At the mean arrival the read-capture register has 1.03 ns of margin (8.333 ns less 6.95, 0.25 and 0.1), plus the lead of at least 0.3 ns. A capture register that arrives early by half the spread takes that from the margin, and we keep at least 0.9 ns of it for the pin-to-register wire and the corner's variation, so the spread of all ``clk`` register arrivals may be at most 0.8 ns at slow (twice 1.33 less 0.9, rounded down). Register-to-register paths see at most the same figure as pairwise skew, which is under 10% of the period and is absorbed by the setup repair of the routed stages. At fast the budget and the window scale with the tree's insertion delay, by the ratio of the mean register arrivals at the two corners. How the tree is built and balanced to these budgets is in the clock tree section above. The ECO rounds read the register and SRAM clock arrivals again on the extraction, at slow and at fast, each corner in a session of its own, since with three corners loaded the timer gives every pin the slow corner's arrival. An SRAM clock is judged by its place in both windows, measured from the nearer edge as a fraction of the window's width, and one outside either window is acted on. One ahead of a window gets delay buffers beside its clock buffer. One behind is moved to the ``clk`` tree net within 300 um that puts it deepest into both windows, reckoning the new wire at the present wire's cost per micron; the next round takes the move back, with the buffer's old size, if the routed result lies nearer an edge, and may move it once more if it still lies outside. Take-backs come before new moves, and a tap net takes at most one branch in a round. Register leaf nets whose latest arrival lies more than 90% of the budget after the earliest leaf, at either corner, have their leaf buffer moved one level up the tree, past the plain buffer that drives it, as long as that buffer keeps a load of its own; the next round takes the move back unless the leaves came out earlier at every corner whose spread the move was for. The last round makes no move, since no round after it would judge one. Instead it gives leaf nets that lie more than 95% of the budget ahead of the latest leaf, at a corner whose spread exceeds that, a delay buffer beside their leaf buffer, unless the delay would pass a corner's latest leaf or take the setup slack of a path that their registers launch; a delay buffer is a cell and scales with the corners as the budget does. In run 17 the ECO judged at slow alone: the fast spread (0.368 ns against 0.349) was held by about ten leaf nets at the end of the trunk to the scenario tables, 19 buffers deep, and the three tables' clocks that were late at fast had their only suitable tree nets 176 to 285 um away.
 
 The outline is a rectangle 1.6 wide to 1 tall at 54% utilization, where utilization is standard-cell area (without fill and decap) plus macro area over the core area. The ten SRAMs take 1,219,000 um2 (5 x 685.49 x 219.77 plus 5 x 784.48 x 118.78). The core is derived from the measured cell area at RTL freeze. The RTL is frozen with this revision of the specification. The measured area (935,000 um2 of cells after scan replacement, 53,000 um2 of ties, and 15% for the clock tree and repair) and the macros give 2,356,000 um2, which at 54% needs 4.36 mm2. The core is 2,640.00 x 1,651.86 um, and the die with its margins 2,660.16 x 1,674.54 um (4.455 mm2). The first plan, with about 1,000,000 um2 of cells after scan, tree and repair, gives about 4.1 mm2, 2,560 um wide and 1,600 um tall.
 
