@@ -142,24 +142,24 @@ The plan for release 1.1's clock tree was reviewed against release 1.0's build. 
      - With three corners loaded, every arrival that a flow session reads is the slow corner's. A tree balanced that way misses at fast, because the long wires to the tables scale from slow to fast by less than the cells do (run 17: three table clocks late at fast).
      - high
      - The clock tree and balance stages read slow and fast each in a session of its own (``flow/clock_arrivals.tcl``), as the ECO does. The fast skew budget and the fast SRAM windows are scaled by the tree being built.
-     - Run 20: arrival reports of each tree step at both corners; at global route 0.524 / 0.251 ns of spread against 0.800 / 0.328 and all ten SRAM clocks inside both windows. Run 21: the clock report at fast passes the skew budget (0.322 against 0.329 ns), with one SRAM clock outside (README, open items)
+     - Run 20: arrival reports of each tree step at both corners; at global route 0.524 / 0.251 ns of spread against 0.800 / 0.328 and all ten SRAM clocks inside both windows. Run 21: the clock report at fast passes the skew budget (0.322 against 0.329 ns), with one SRAM clock outside. Run 23 (release 1.1.1): 0.575 / 0.257 ns against 0.800 / 0.327 and all ten SRAM clocks inside both windows
    * - C2
      - A tree rooted at the west edge puts the ADC registers beside the root and the DAC registers at its far end, so the port registers stand at both ends of the spread, and sign-off allows them 500 ps from their clock's mean at every corner.
      - medium
      - The tree stages read the port registers apart (kind ``P`` in the arrival files) and report their distance from the mean against the limit after every step, for ``clk`` and ``cfg_clk``.
-     - Run 20 at global route: port registers within 0.15 ns of the mean at slow and 0.09 ns at fast. Run 21: sign-off's ``clocks`` check, at most 0.210 ns on ``clk`` and 0.154 ns on ``cfg_clk`` at slow
+     - Run 20 at global route: port registers within 0.15 ns of the mean at slow and 0.09 ns at fast. Run 21: sign-off's ``clocks`` check, at most 0.210 ns on ``clk`` and 0.154 ns on ``cfg_clk`` at slow. Run 23: at most 0.192 ns on ``clk`` and 0.142 ns on ``cfg_clk`` at slow
    * - C3
      - Power is judged only on the final database, four hours into a build, so a tree plan could not be judged at global route.
      - medium
      - ``scripts/clock_power.tcl`` on global-route parasitics with propagated clocks is the pre-route estimate. It was correlated on release 1.0 (37.9 mW at global route against sign-off's 40.5 mW) and again on run 20 (15.0 mW against 17.6 mW after the ECO's delay buffers).
-     - Runs 20 and 21: the clock group 17.6 mW in sign-off's power check against the goal of 25 mW
+     - Runs 20 and 21: the clock group 17.6 mW in sign-off's power check against the goal of 25 mW; run 23: 20.9 mW
    * - C4
      - The tree's insertion delay moves, so the integration notes' clock table, the Liberty tree paths, the earliest output changes and the hand-off SDC comparison would describe release 1.0, and a chip balanced to them would lose the difference from its port budgets.
      - high
      - Everything is renewed from the release build, and the README gives release 1.1's insertion delays beside release 1.0's.
-     - Run 21: integration notes (clocks, hand-off views) and the README's insertion delay table
+     - Run 21, and run 23 for release 1.1.1: integration notes (clocks, hand-off views) and the README's insertion delay table
    * - C5
      - The record held run 12's setup and power, and sign-off's record check allows 2%, so a release near 140 mW would fail against it.
      - medium
      - The record is renewed with ``signoff run --record`` on the last trial build before the release commit, and committed before the release run starts.
-     - Run 20's build renewed it (commit 332130c); run 21's record check passes
+     - Run 20's build renewed it (commit 332130c); run 21's record check passes. Run 22's build renewed it for release 1.1.1 (commit 88378fb); run 23's record check passes

@@ -1,7 +1,7 @@
 Chemnitz-DRFM integration notes
 ===============================
 
-Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 21 (``15_eco``), the build of release 1.1, and from the views written from it.
+Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 23 (``15_eco``), the build of release 1.1.1, and from the views written from it.
 
 Outline and layers
 ------------------
@@ -78,14 +78,14 @@ West and east pins are on Metal3 at a pitch of 3.36 um, south pins on Metal2 at 
      - x = 1,403.52
      - x = 1,458.24
 
-The LEF carries no antenna areas for the pins (the abstract writer writes none), so the chip's router can't judge the gate area behind a pin, nor the block the wire that the chip joins to it. Every input pin drives a buffer next to it, and every output pin is driven by one. The chip should put an ``sg13g2_antennanp`` diode beside each gate that a block output drives and check its own nets into the block's inputs in the chip's GDS. Inside the block, the kit's antenna deck and a stricter reading of it, which counts only a net's own diodes as protection, both find no marker (``scripts/antenna_strict.sh`` on run 21's GDS).
+The LEF carries no antenna areas for the pins (the abstract writer writes none), so the chip's router can't judge the gate area behind a pin, nor the block the wire that the chip joins to it. Every input pin drives a buffer next to it, and every output pin is driven by one. The chip should put an ``sg13g2_antennanp`` diode beside each gate that a block output drives and check its own nets into the block's inputs in the chip's GDS. Inside the block, the kit's antenna deck and a stricter reading of it, which counts only a net's own diodes as protection, both find no marker (``scripts/antenna_strict.sh`` on run 23's GDS).
 
 Clocks
 ------
 
 Both clock trees are inside the block. The chip drives ``clk`` at 120 MHz and ``cfg_clk`` at 60 MHz, asynchronous to each other, and both at 25 MHz in scan shift. The setup uncertainty that the block allows for jitter and skew outside it is 0.25 ns on ``clk`` and 0.5 ns on ``cfg_clk``, and the hold uncertainty 0.05 ns on both.
 
-The port budgets count from the mean clock arrival at the block's registers, so that is the insertion delay that the chip's tree must balance: the chip's own sinks that exchange data with the block should see their clock edge at the time the block's registers do. The table gives the mean register arrival from the clock pin, midway between the early and late arrival, on the extraction of ``15_eco``. It is measured with an ideal edge at the pin; with a ``sg13g2_buf_4`` driving the pin, as sign-off times the block, the mean arrival includes that buffer and rises to the second figure. The Liberty views carry the minimum and maximum clock tree path, where the minimum belongs to the SRAM clock pins, which are clocked about 0.5 ns ahead of the registers.
+The port budgets count from the mean clock arrival at the block's registers, so that is the insertion delay that the chip's tree must balance: the chip's own sinks that exchange data with the block should see their clock edge at the time the block's registers do. The table gives the mean register arrival from the clock pin, midway between the early and late arrival, on the extraction of ``15_eco``. It is measured with an ideal edge at the pin; with a ``sg13g2_buf_4`` driving the pin, as sign-off times the block, the mean arrival includes that buffer and rises to the second figure. The Liberty views carry the minimum and maximum clock tree path, where the minimum belongs to the SRAM clock pins, which are clocked about 0.3 to 0.6 ns ahead of the registers.
 
 .. list-table::
    :header-rows: 1
@@ -98,42 +98,42 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      - pin capacitance (pF)
    * - ``clk``
      - slow
-     - 1.982
-     - 2.310
-     - 1.356 / 2.435
+     - 2.142
+     - 2.487
+     - 1.554 / 2.449
+     - 0.243
+   * - ``clk``
+     - typical
+     - 1.364
+     - 1.541
+     - 1.008 / 1.586
      - 0.223
    * - ``clk``
-     - typical
-     - 1.268
-     - 1.436
-     - 0.873 / 1.589
-     - 0.205
-   * - ``clk``
      - fast
-     - 0.863
-     - 0.951
-     - 0.606 / 1.106
-     - 0.187
+     - 0.926
+     - 1.016
+     - 0.693 / 1.096
+     - 0.203
    * - ``cfg_clk``
      - slow
-     - 0.967
-     - 1.338
-     - 0.903 / 1.120
-     - 0.295
+     - 0.986
+     - 1.374
+     - 0.927 / 1.128
+     - 0.318
    * - ``cfg_clk``
      - typical
-     - 0.653
-     - 0.838
-     - 0.614 / 0.746
-     - 0.266
+     - 0.667
+     - 0.860
+     - 0.631 / 0.756
+     - 0.287
    * - ``cfg_clk``
      - fast
-     - 0.464
-     - 0.558
-     - 0.438 / 0.533
-     - 0.238
+     - 0.475
+     - 0.574
+     - 0.449 / 0.534
+     - 0.256
 
-The register arrivals on ``clk`` spread over 0.63 ns at the slow corner and 0.32 ns at fast (the project's clock report, within its budgets of 0.80 and 0.33 ns), which the block's own timing accounts for. Release 1.0's mean register arrival on ``clk`` was 0.81 ns later at slow (2.793 ns from an ideal edge), so a chip balanced to release 1.0 must move its own sinks by the differences that the README tabulates.
+The register arrivals on ``clk`` spread over 0.58 ns at the slow corner and 0.26 ns at fast (the project's clock report, within its budgets of 0.80 and 0.33 ns), which the block's own timing accounts for. The mean register arrival on ``clk`` was 0.65 ns later at slow in release 1.0 (2.793 ns from an ideal edge) and 0.16 ns earlier in release 1.1 (1.982 ns), so a chip balanced to either must move its own sinks by the differences that the README tabulates.
 
 Port budgets
 ------------
@@ -240,7 +240,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-The block is signed off: the whole sign-off of ``15_eco`` in run 21 and its release run end SIGNOFF PASS. The project's own checks pass, except the clock report, in which one SRAM clock lies just outside its lead window (below).
+The block is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +250,10 @@ The block is signed off: the whole sign-off of ``15_eco`` in run 21 and its rele
      - figure
    * - setup, both modes, three corners
      - signed off
-     - +0.275 ns worst (``func``, slow)
+     - +0.166 ns worst (``func``, slow)
    * - hold, both modes, three corners
      - signed off
-     - +0.086 ns worst (fast)
+     - +0.101 ns worst (fast)
    * - DRC, LVS, antenna, routing
      - signed off
      - 0 markers. The SRAMs are black boxes, and the kit's extra DRC rules were not run
@@ -262,16 +262,16 @@ The block is signed off: the whole sign-off of ``15_eco`` in run 21 and its rele
      - no pin over its limit at any corner
    * - clock slew
      - signed off
-     - 84 ps worst at typical against 150
+     - 85 ps worst at typical against 150
    * - register clock skew and SRAM clock lead
-     - skew met, one SRAM clock missed (the project's own clock report)
-     - skew 0.632 ns at slow and 0.322 ns at fast against 0.800 and a scaled 0.329 ns. Nine of ten SRAM clocks lie inside their window at both corners; channel 4's scenario table is 11 ps late at slow (-0.289 ns against a window ending at -0.300) and 43 ps late at fast (-0.081 against -0.124). Sign-off's timing of that SRAM's paths passes
+     - met (the project's own clock report)
+     - skew 0.575 ns at slow and 0.257 ns at fast against 0.800 and a scaled 0.327 ns. All ten SRAM clocks lie inside their lead window at both corners, the nearest to an edge 36 ps inside at slow and 11 ps inside at fast
    * - power
      - estimate
-     - 128.0 mW, of which clock 17.6 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAMs are timed on the kit's slow, typical and fast views, but their power share rests on the typical view's power tables alone
+     - 131.5 mW, of which clock 20.9 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAMs are timed on the kit's slow, typical and fast views, but their power share rests on the typical view's power tables alone
    * - static drop
      - signed off at typical
-     - 0.157% (1.89 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.90 mV on VDD, 1.57 mV on VSS; run 21's record)
+     - 0.149% (1.79 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.80 mV on VDD, 1.59 mV on VSS; run 23's record)
    * - current density
      - not checked
      -
@@ -299,7 +299,7 @@ Hand-off views
    * - ``drfm_func.sdc``, ``drfm_shift.sdc``
      - constraints of each mode, for the netlist with the kit's Liberty
 
-The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 21's ``15_eco`` (``scripts/output_timing.tcl``). For the data outputs the two agree within 45 ps; the two handshake outputs change up to 0.72 ns before the view's arc says.
+The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 23's ``15_eco`` (``scripts/output_timing.tcl``). For the data outputs the two agree within 50 ps; the two handshake outputs change up to 0.73 ns before the view's arc says.
 
 .. list-table::
    :header-rows: 1
@@ -308,19 +308,19 @@ The kit's extraction rules hold one process corner, so the slow and fast SPEF ar
      - fast Liberty arc, smallest (ns)
      - earliest change, static timing (ns)
    * - ``dac_i``, ``dac_q``, ``dac_valid``
-     - 1.258
-     - 1.281
+     - 1.283
+     - 1.307
    * - ``cfg_out_data``
-     - 0.997
-     - 1.039
+     - 0.977
+     - 1.024
    * - ``cfg_out_valid``
-     - 1.842
-     - 1.366
+     - 1.904
+     - 1.454
    * - ``cfg_in_ready``
-     - 1.759
-     - 1.042
+     - 1.761
+     - 1.033
 
-The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 21's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way exactly (the views check). Against sign-off they differ where a port path is the worst:
+The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 23's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way exactly (the views check). Against sign-off they differ where a port path is the worst:
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +329,10 @@ The SDC files need nothing outside the views, and they name their units (ns, pF)
      - hand-off SDC (ns)
      - sign-off (ns)
    * - ``func``, typical, setup
-     - 2.415
-     - 2.401
-   * - ``func``, fast, setup
-     - 3.353
-     - 3.336
+     - 2.3296
+     - 2.3349
+   * - ``shift``, fast, setup
+     - 22.5626
+     - 22.5575
 
-Every other worst slack, hold included and the ``shift`` mode's throughout, agrees to within 1 ps, and the two above to within 17 ps, where a port path is the worst and the reference pins differ.
+Every other worst slack, hold included, agrees to within 1.2 ps, and the two above differ by 5 ps. The likely cause is the single reference pin of the hand-off SDC against sign-off's choice at each corner; it was not traced on this build.

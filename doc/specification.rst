@@ -428,7 +428,7 @@ The plan's figures as run 20 built it, read at slow and at fast each in a sessio
      - 0 more
      - as few as possible
 
-The mean register arrival, the chip-level insertion delay, falls by 0.81 ns at slow against release 1.0 (1.98 against 2.79 ns from an ideal edge at the pin, run 21's views), and a chip balanced to release 1.0's figure would lose that difference from its port budgets: the integration notes give the figures of the release build.
+The mean register arrival, the chip-level insertion delay, falls by 0.81 ns at slow against release 1.0 in release 1.1 (1.98 against 2.79 ns from an ideal edge at the pin, run 21's views) and by 0.65 ns in release 1.1.1 (2.14 ns, run 23's views), whose balance stage delays the early leaf groups to meet the spread that the corrected estimate shows. A chip balanced to an earlier release's figure would lose the difference from its port budgets: the integration notes give the figures of the release build.
 
 Power is judged on the final database only. Before routing it is estimated by the same script on global-route parasitics (``CLOCK_POWER_WIRES=global_routing``); for release 1.0 that estimate read 37.9 mW at global route, and sign-off's power check 40.5 mW on the final database, 7% more, which the ECO's 177 delay buffers and the routed wire account for.
 

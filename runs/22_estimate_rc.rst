@@ -99,7 +99,7 @@ same in number and size. Both runs meet release 1.1's aims of 25 mW for the cloc
 140 mW in all.
 
 Setup fell in each ECO round (+0.250, +0.185, +0.166 ns), so the aim that no ECO round worsens
-setup is missed in both later rounds; every round stayed met, and the cause was not traced.
+setup is missed in both later rounds; every round stayed met, and the cause was not traced here. Run 23's record traces it: the second round's figure is the last round's reading with 2% more capacitance, and the last round's loss lies on one long net.
 Global route's setup after repair now reads -0.678 ns against -0.133 ns on the routed block,
 where run 20 read -0.301 against -1.269 ns: the estimate now errs on the safe side.
 

@@ -235,7 +235,19 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 53.2%
+   * - `23 <23_release_1_1_1.rst>`_
+     - release 1.1.1: ``make signoff`` from empty in a clean clone of b07292f (main's flow, the
+       stage inputs of run 22); the same databases as run 22; whole ``signoff run`` and
+       ``--release`` pass; every own script passes, the clock report with ten of ten SRAM clocks
+       inside; clock 20.9 mW, total 131.5 mW
+     - sign-off
+     - +0.166
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (main deck)
+     - 53.2%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 22 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.

@@ -6,68 +6,69 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.1 is **signed off**. It cuts the clock tree's power at release 1.0's function, outline and targets: the tree is now planned level by level (specification, clock tree), an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
+Release 1.1.1 is **signed off**. It is release 1.1 with two corrections to the flow, which close release 1.1's one missed target, an SRAM clock outside its lead window. Global route and the placement estimate of clock wires take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of release 1.1's tree showed, where the platform gives 0.086 fF/um and 2 ohm; with the platform's values global route read the tree's spread 0.24 ns short, and the ECO still balanced the tree. The ECO now edits an SRAM clock only if it lies outside a window, and hangs at most one branch on a tap net in a round. The clock tree is planned level by level as in release 1.1 (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
 
-Release 1.1 is run 21 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit 332130c, without a stop, then `signoff run --release` on the same build. Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes except the clock report, which misses one SRAM clock window (below, and in `signoff/pending`). Tag v1.1 marks the commit that holds run 21's records; its stage inputs are those of 332130c. Release 1.0 is run 19, built from commit 806bc6a (tag v1.0), and stays buildable from there.
+Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit b07292f, without a stop, and `signoff run --release` on the same build once its views were written. The project's own scripts were run on the same databases beside the recipe, which runs them again after its sign-off run; the figures below are from the former (run 23's record). Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes: the floorplan and clock reports, scan flush, the four-state reset check, BIST with a planted fault, power of three workloads, IR drop, the earliest output changes and the stricter antenna reading. Tag v1.1.1 marks the commit that holds run 23's records; its stage inputs are those of b07292f, which equal those of trial run 22. Release 1.1 is run 21, built from commit 332130c (tag v1.1), and release 1.0 is run 19, built from commit 806bc6a (tag v1.0); both stay buildable from there.
 
-| target | specification | release 1.0 (run 19) | release 1.1 (run 21) | source |
-|---|---|---|---|---|
-| clock, core | 120 MHz at slow (1.08 V, 125 C) | met, +0.067 ns worst | met, +0.275 ns worst | sign-off |
-| clock, configuration | 60 MHz | met | met | sign-off |
-| hold, both modes, every corner | met | +0.085 ns worst (fast) | +0.086 ns worst (fast) | sign-off |
-| slew, capacitance, fanout | Liberty's and the SRAMs' limits, fanout 8 | met at every corner | met at every corner | sign-off |
-| clock slew | 150 ps at typical | 68 ps worst | 84 ps worst | sign-off |
-| register clock skew | 0.8 ns at slow, scaled at fast | 0.668 ns at slow, 0.335 ns at fast (budget 0.349) | 0.632 ns at slow, 0.322 ns at fast (budget 0.329) | `scripts/clock_report.tcl` on 15_eco |
-| SRAM clock lead | -0.7 to -0.3 ns from the register mean at slow, scaled at fast | 10 of 10 inside at slow and at fast | **9 of 10**: channel 4's table at -0.289 ns at slow and -0.081 ns at fast (windows end at -0.300 and -0.124) | `scripts/clock_report.tcl` on 15_eco |
-| clock group at virus, typical | release 1.1: at most 25 mW | 40.5 mW | 17.6 mW | sign-off power, goal in `signoff/drfm.toml` |
-| power at virus, typical | release 1.1: at most 140 mW | 151.4 mW (SRAMs 49.7) | 128.0 mW (SRAMs 49.7) | sign-off power, goal in `signoff/drfm.toml` |
-| clock tree cells, area | | 2,888 cells, 78,320 um2 | 1,808 cells, 27,016 um2 | `scripts/clock_power.tcl` on 15_eco |
-| virus draws the most | virus above the chirp workload and BIST | virus 155.4, chirp workload 147.2, BIST 73.8 mW | virus 131.5, chirp workload 124.5, BIST 57.8 mW | `scripts/power_compare.py` on 15_eco |
-| clock group, virus / chirp workload / BIST | | 41.4 / 39.2 / 26.9 mW | 18.0 / 17.0 / 11.1 mW | the same |
-| throughput | 120 MS/s | 120.0 MS/s | 120.0 MS/s | bench `test=workload`, sign-off |
-| latency at smallest coarse delay | at most 17 cycles | 16 cycles | 16 cycles | bench `test=latency`, sign-off |
-| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists | the same | sign-off bench and gatesim |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | the same | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | the same | sign-off mutants |
-| cells | planned 32,000, corrected to 67,000 at synthesis | 67,326 logic cells, 84,814 placed | 67,326 logic cells, 83,601 placed | sign-off size and placement |
-| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.1% | the same outline, 52.9% | sign-off placement and goals |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.159% (1.90 mV) | 0.157% (1.89 mV) | sign-off ir |
-| own IR at 1.25 times virus power | 2% (24 mV) on both rails | VDD 2.44 mV, VSS 2.36 mV | VDD 2.38 mV, VSS 1.96 mV | `scripts/ir_report.py` on 15_eco |
-| DRC, LVS, antenna | clean | 0 markers in the main deck, LVS and antenna pass; 0 markers under the stricter antenna reading | the same | sign-off; `scripts/antenna_strict.sh` |
-| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed and its length checked | the same | `scripts/scan_shift.py` on 15_eco |
-| no unknown output after reset | none | none, on all five control and data output groups | the same | `scripts/reset_x_check.py` on 15_eco |
-| memory BIST | a planted fault flags its memory alone | every SRAM in turn, on the RTL and on 15_eco | the same | `scripts/bist_fault.py` |
+| target | specification | release 1.0 (run 19) | release 1.1 (run 21) | release 1.1.1 (run 23) | source |
+|---|---|---|---|---|---|
+| clock, core | 120 MHz at slow (1.08 V, 125 C) | met, +0.067 ns worst | met, +0.275 ns worst | met, +0.166 ns worst | sign-off |
+| clock, configuration | 60 MHz | met | met | met | sign-off |
+| hold, both modes, every corner | met | +0.085 ns worst (fast) | +0.086 ns worst (fast) | +0.101 ns worst (fast) | sign-off |
+| slew, capacitance, fanout | Liberty's and the SRAMs' limits, fanout 8 | met at every corner | met at every corner | met at every corner | sign-off |
+| clock slew | 150 ps at typical | 68 ps worst | 84 ps worst | 85 ps worst | sign-off |
+| register clock skew | 0.8 ns at slow, scaled at fast | 0.668 ns at slow, 0.335 ns at fast (budget 0.349) | 0.632 ns at slow, 0.322 ns at fast (budget 0.329) | 0.575 ns at slow, 0.257 ns at fast (budget 0.327) | `scripts/clock_report.tcl` on 15_eco |
+| SRAM clock lead | -0.7 to -0.3 ns from the register mean at slow, scaled at fast | 10 of 10 inside at slow and at fast (nearest edges 36 ps at slow, 11 ps at fast) | **9 of 10**: channel 4's table at -0.289 ns at slow and -0.081 ns at fast (windows end at -0.300 and -0.124) | 10 of 10 inside at slow and at fast (nearest edges 36 ps at slow, 11 ps at fast) | `scripts/clock_report.tcl` on 15_eco |
+| clock group at virus, typical | release 1.1: at most 25 mW | 40.5 mW | 17.6 mW | 20.9 mW | sign-off power, goal in `signoff/drfm.toml` |
+| power at virus, typical | release 1.1: at most 140 mW | 151.4 mW (SRAMs 49.7) | 128.0 mW (SRAMs 49.7) | 131.5 mW (SRAMs 49.7) | sign-off power, goal in `signoff/drfm.toml` |
+| clock tree cells, area | | 2,888 cells, 78,320 um2 | 1,808 cells, 27,016 um2 | 2,906 cells, 36,907 um2 | `scripts/clock_power.tcl` on 15_eco |
+| virus draws the most | virus above the chirp workload and BIST | virus 155.4, chirp workload 147.2, BIST 73.8 mW | virus 131.5, chirp workload 124.5, BIST 57.8 mW | virus 135.1, chirp workload 127.8, BIST 59.6 mW | `scripts/power_compare.py` on 15_eco |
+| clock group, virus / chirp workload / BIST | | 41.4 / 39.2 / 26.9 mW | 18.0 / 17.0 / 11.1 mW | 21.4 / 20.1 / 12.7 mW | the same |
+| throughput | 120 MS/s | 120.0 MS/s | 120.0 MS/s | 120.0 MS/s | bench `test=workload`, sign-off |
+| latency at smallest coarse delay | at most 17 cycles | 16 cycles | 16 cycles | 16 cycles | bench `test=latency`, sign-off |
+| bench runs | all pass | 11 of 11 on RTL; gate level on the synthesized and final netlists | the same | the same | sign-off bench and gatesim |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | the same | the same | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 100% of control | the same | the same | sign-off mutants |
+| cells | planned 32,000, corrected to 67,000 at synthesis | 67,326 logic cells, 84,814 placed | 67,326 logic cells, 83,601 placed | 67,326 logic cells, 84,764 placed | sign-off size and placement |
+| outline | 1.6 to 1, 54% utilization | die 2,660.16 x 1,674.54 um (4.455 mm2), core 2,640.00 x 1,651.86 um, 54.1% | the same outline, 52.9% | the same outline, 53.2% | sign-off placement and goals |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.159% (1.90 mV) | 0.157% (1.89 mV) | 0.149% (1.79 mV) | sign-off ir |
+| own IR at 1.25 times virus power | 2% (24 mV) on both rails | VDD 2.44 mV, VSS 2.36 mV | VDD 2.38 mV, VSS 1.96 mV | VDD 2.25 mV, VSS 1.99 mV | `scripts/ir_report.py` on 15_eco |
+| DRC, LVS, antenna | clean | 0 markers in the main deck, LVS and antenna pass; 0 markers under the stricter antenna reading | the same | the same | sign-off; `scripts/antenna_strict.sh` |
+| scan | nine chains, flushed | 9 chains, 5,616 scan flops, every chain flushed and its length checked | the same | the same | `scripts/scan_shift.py` on 15_eco |
+| no unknown output after reset | none | none, on all five control and data output groups | the same | the same | `scripts/reset_x_check.py` on 15_eco |
+| memory BIST | a planted fault flags its memory alone | every SRAM in turn, on the RTL and on 15_eco | the same | the same | `scripts/bist_fault.py` |
 
 Power is sign-off's figure at the typical corner, from a simulation without cell delays (no glitch power). The own power and IR figures of each run are in its record, with the maps of `15_eco` (`runs/ir_virus.png`, `runs/ir_workload.png`).
 
-### On main after release 1.1
-
-Main's flow has moved on from release 1.1 in two ways, and is not released. Global route and the placement estimate of clock wires now take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of run 20's tree showed, where the platform gives 0.086 fF/um and 2 ohm. With the platform's values global route had read the tree's spread at slow as 0.524 ns and the routed tree had 0.761 ns, so the ECO of release 1.1 still balanced the tree. The ECO also edits an SRAM clock only if it lies outside a window, and no longer stacks two branches on one tap net in a round.
-
-Run 22 in `runs/` is the trial: `make views` from an empty folder, then sign-off. The routed tree spread 0.592 / 0.263 ns at slow / fast before the ECO, all ten SRAM clocks lay inside both windows, and the ECO made no clock edit beyond one leaf buffer sized up for its slew. The own clock report passes (0.575 / 0.257 ns, ten of ten). Setup is +0.166 ns and hold +0.101 ns. The price is power: the balance stage gives early leaf groups 1,602 delay buffers, and the clock group reads 20.9 mW and the virus total 131.5 mW in sign-off (aims 25 and 140), against release 1.1's 17.6 and 128.0 mW. `runs/signoff.csv` on main holds run 22's figures. Its whole `signoff run` on `15_eco` ends SIGNOFF PASS; the own scripts other than the clock report were not run on it, and no release run has been made from main.
-
 ### Insertion delay
 
-The chip balances its tree against the block's mean register arrival, so a chip balanced to release 1.0 must take up the difference below in its port budgets. The figures come from the hand-off views of each release (integration notes, clocks): the mean register arrival from an ideal edge at the pin, and in brackets with an `sg13g2_buf_4` driving the pin, as sign-off times the block.
+The chip balances its tree against the block's mean register arrival, so a chip balanced to an earlier release must take up the difference below in its port budgets. The figures come from the hand-off views of each release (integration notes, clocks): the mean register arrival from an ideal edge at the pin, and in brackets with an `sg13g2_buf_4` driving the pin, as sign-off times the block. Release 1.1.1's `clk` tree is later than release 1.1's, because its balance stage delays the early leaf groups to meet the spread that the corrected estimate shows.
 
-| clock | corner | release 1.0 (ns) | release 1.1 (ns) | difference (ns) |
-|---|---|---|---|---|
-| `clk` | slow | 2.793 (3.168) | 1.982 (2.310) | -0.811 (-0.858) |
-| `clk` | typical | 1.820 (2.015) | 1.268 (1.436) | -0.552 (-0.579) |
-| `clk` | fast | 1.282 (1.380) | 0.863 (0.951) | -0.419 (-0.429) |
-| `cfg_clk` | slow | 0.967 (1.323) | 0.967 (1.338) | 0.000 (+0.015) |
-| `cfg_clk` | typical | 0.667 (0.848) | 0.653 (0.838) | -0.014 (-0.010) |
-| `cfg_clk` | fast | 0.491 (0.583) | 0.464 (0.558) | -0.027 (-0.025) |
+| clock | corner | release 1.0 (ns) | release 1.1 (ns) | release 1.1.1 (ns) | 1.1.1 against 1.0 (ns) | 1.1.1 against 1.1 (ns) |
+|---|---|---|---|---|---|---|
+| `clk` | slow | 2.793 (3.168) | 1.982 (2.310) | 2.142 (2.487) | -0.651 (-0.681) | +0.160 (+0.177) |
+| `clk` | typical | 1.820 (2.015) | 1.268 (1.436) | 1.364 (1.541) | -0.456 (-0.474) | +0.096 (+0.105) |
+| `clk` | fast | 1.282 (1.380) | 0.863 (0.951) | 0.926 (1.016) | -0.356 (-0.364) | +0.063 (+0.065) |
+| `cfg_clk` | slow | 0.967 (1.323) | 0.967 (1.338) | 0.986 (1.374) | +0.019 (+0.051) | +0.019 (+0.036) |
+| `cfg_clk` | typical | 0.667 (0.848) | 0.653 (0.838) | 0.667 (0.860) | 0.000 (+0.012) | +0.014 (+0.022) |
+| `cfg_clk` | fast | 0.491 (0.583) | 0.464 (0.558) | 0.475 (0.574) | -0.016 (-0.009) | +0.011 (+0.016) |
 
 ### Open, missed or not judged
 
-In release 1.1:
-- One SRAM clock lies outside its lead window at both corners (channel 4's scenario table, 11 ps late at slow and 43 ps at fast). The ECO moved its branch to a higher tree net, took the move back a round later, and in that round hung SRAM 7's branch on the same tap net, whose edge then came 0.135 ns later. The move's estimate does not count the load that a branch adds to its tap. Sign-off's timing passes with it, since the SRAM's paths have margin (setup +0.275 ns, hold +0.086 ns).
-- The ECO still makes clock edits, against the aim of none: 15 leaf nets moved up the tree, 515 leaf delay buffers, four SRAM branch moves (one taken back) and three SRAM delay buffers, each listed in run 20's record. They follow from the routed tree spreading wider than global route showed (0.761 against 0.524 ns at slow); the cause of that difference is not yet found.
+In release 1.1.1:
+- The ECO's one clock edit is a leaf buffer that its first round sized up for its clock slew, an electrical repair; it made no balancing edit and no SRAM clock edit.
+- The last ECO round lowers setup from +0.250 to +0.166 ns, against the aim that no ECO round worsens setup; setup stays met. The loss lies on one net, `_058232_`, which runs 904 um (842 of them on Metal3 along y = 702 um) from an `sg13g2_a21oi_2` at x = 1,064 um to the input register `u_input_stage.sample_word[6]` at x = 224 um without a buffer. The round gives the register beside it, `sample_word[5]`, a driver-side buffer (its edge was 1.27 ns at 0.200 ns of slack), and that register's net, until then on Metal5, is routed again on Metal3 next to `_058232_` for about 560 um. `_058232_` keeps its route but gains 0.053 pF of coupling (0.218 against 0.165 pF), and its transition at the register grows from 1.08 to 1.42 ns at slow (limit 2.5). Buffering nets of this length at placement, or keeping a repaired net off its neighbours' tracks, would close it; neither was tried. The earlier rounds leave +0.250 ns each (13_eco +0.2505, 14_eco +0.2504 ns, each on its own extraction at slow, run 22's databases). Run 22's record gave +0.185 ns after the second round: that is the last round's reading of 14_eco, which takes every capacitance 2% high.
+- The clock group is 3.3 mW above release 1.1's (20.9 against 17.6 mW), within the aim of 25 mW: the balance stage, now shown the spread that the routed tree has, gives early leaf groups 1,602 delay buffers (4.0 mW by `scripts/clock_power.tcl`), where release 1.1's gave none and its ECO 515. Shortening the late branches (under `clknet_2_3_0` to `clknet_6_56_0` and `clknet_2_2_0` to `clknet_6_33_0`) would need fewer; not tried.
+- The insertion delay of `clk` is 0.18 ns later at slow than release 1.1's (table above).
+- The corrected capacitance is one value per layer, fitted on this block's own extraction; since coupling varies from net to net, the estimate reads the mean arrival about 0.2 ns late at slow.
 - The global route stage keeps the rebuffer chains that its setup repair strings, because removing them there crashes the router; the later stages end with setup met.
 
-In both releases:
-- Sign-off's equivalence check of the final netlist against the RTL proves 19,863 of its 19,870 compare points. Seven register next states rest on 64 random runs of 20,000 cycles, not on a proof: `mixed_q[10]` of channel 2's mixer, `mixed_i[10]`, `mixed_i[12]` and `mixed_q[10]` of channel 3's, `mixed_q[10]` of channel 4's, and `product_i_low[20]` and `product_phase_low[20]` of the input stage. All seven are bits of multiplier products, which the SAT solver did not decide in its time. A proof of those seven cones alone, given more time, or a word-level proof of the multipliers against their gate-level mapping would close it.
+In release 1.1 alone (closed in 1.1.1):
+- One SRAM clock lay outside its lead window at both corners (channel 4's scenario table, 11 ps late at slow and 43 ps at fast): the ECO moved its branch while it lay inside both windows, took the move back a round later, and in that round hung SRAM 7's branch on the same tap net, whose edge then came 0.135 ns later (run 21's record).
+- The ECO still made clock edits: 15 leaf nets moved up the tree, 515 leaf delay buffers, four SRAM branch moves (one taken back) and three SRAM delay buffers (run 20's record), because the routed tree spread wider than global route showed (0.761 against 0.524 ns at slow).
+
+In every release:
+- Sign-off's equivalence check of the final netlist against the RTL leaves some register next states to 64 random runs of 20,000 cycles, not to a proof, all of them bits of multiplier products that the SAT solver did not decide in its time. Release 1.1.1 has 11 of its 19,870 compare points so: `mixed_q[12]` of channel 2's mixer, `mixed_i[10]`, `mixed_i[12]` and `mixed_q[11]` of channel 3's, `mixed_i[10]`, `mixed_i[12]`, `mixed_q[13]`, `mixed_q[14]` and `mixed_q[15]` of channel 4's, and `product_i_low[20]` and `product_phase_low[20]` of the input stage. Release 1.1 had seven: `mixed_q[10]` of channel 2's mixer, `mixed_i[10]`, `mixed_i[12]` and `mixed_q[10]` of channel 3's, `mixed_q[10]` of channel 4's, and `product_i_low[20]` and `product_phase_low[20]` of the input stage. A proof of those cones alone, given more time, or a word-level proof of the multipliers against their gate-level mapping would close it.
 - The kit's extra DRC rules are not run (sign-off allows that for a block over 10,000 cells; on this die they ran past 80 minutes in run 06). Layer density is not checked (sign-off's DRC notes it), and the SRAMs are black boxes to DRC and LVS.
 - Current density and the drop at the slow corner are not judged.
 - The SRAMs are timed on the kit's slow, typical and fast Liberty views. Power, theirs included, is judged at the typical corner only, and the SRAMs' share rests on their Liberty power tables, not on a simulation of the macro.
