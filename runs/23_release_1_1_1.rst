@@ -6,8 +6,9 @@ threads, started at 10:26 and not stopped; the views were written at 13:37 and t
 ``signoff run`` of the recipe ended at 14:07. ``signoff run --release`` ran beside it on the same build,
 from 13:38 to 14:22, into ``build/signoff/release``. The project's own scripts were run beside the
 recipe from 13:28, in a second clone of the same commit whose ``build/flow`` and ``build/views``
-point at this build, so their figures below are those of this build's ``15_eco``; the recipe runs
-the same scripts again after its sign-off run. No stamp was renewed by hand and nothing in the
+point at this build, so their figures below are those of this build's ``15_eco``; the recipe ran
+the same scripts again after its sign-off run and gave the same results, and ``make`` ended with
+status 0 at 15:24. No stamp was renewed by hand and nothing in the
 clone changed while it ran.
 
 b07292f differs from release 1.1's commit in the flow's global-route estimate (Metal5 at

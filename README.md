@@ -8,7 +8,7 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 Release 1.1.1 is **signed off**. It is release 1.1 with two corrections to the flow, which close release 1.1's one missed target, an SRAM clock outside its lead window. Global route and the placement estimate of clock wires take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of release 1.1's tree showed, where the platform gives 0.086 fF/um and 2 ohm; with the platform's values global route read the tree's spread 0.24 ns short, and the ECO still balanced the tree. The ECO now edits an SRAM clock only if it lies outside a window, and hangs at most one branch on a tap net in a round. The clock tree is planned level by level as in release 1.1 (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
 
-Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit b07292f, without a stop, and `signoff run --release` on the same build once its views were written. The project's own scripts were run on the same databases beside the recipe, which runs them again after its sign-off run; the figures below are from the former (run 23's record). Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes: the floorplan and clock reports, scan flush, the four-state reset check, BIST with a planted fault, power of three workloads, IR drop, the earliest output changes and the stricter antenna reading. Tag v1.1.1 marks the commit that holds run 23's records; its stage inputs are those of b07292f, which equal those of trial run 22. Release 1.1 is run 21, built from commit 332130c (tag v1.1), and release 1.0 is run 19, built from commit 806bc6a (tag v1.0); both stay buildable from there.
+Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit b07292f, without a stop, and `signoff run --release` on the same build once its views were written. The project's own scripts were run on the same databases beside the recipe, and the recipe ran them again after its sign-off run with the same results; `make` ended with status 0. Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes: the floorplan and clock reports, scan flush, the four-state reset check, BIST with a planted fault, power of three workloads, IR drop, the earliest output changes and the stricter antenna reading. Tag v1.1.1 marks the commit that holds run 23's records; its stage inputs are those of b07292f, which equal those of trial run 22. Release 1.1 is run 21, built from commit 332130c (tag v1.1), and release 1.0 is run 19, built from commit 806bc6a (tag v1.0); both stay buildable from there.
 
 | target | specification | release 1.0 (run 19) | release 1.1 (run 21) | release 1.1.1 (run 23) | source |
 |---|---|---|---|---|---|
