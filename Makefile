@@ -17,20 +17,20 @@ CLOCK_LIB := flow/clock_lib.tcl flow/clock_arrivals.tcl
 .PHONY: synth floorplan global-place scan-chains place cts global-route route final gds eco views signoff clock-report \
 	ci-place route-probe check-floorplan early clean-flow
 
-# $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,FOLDER]): stamp and log in FOLDER, by default the flow's
 define stage
-	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@mkdir -p $(or $(5),$(FLOW_OUT))/logs $(or $(5),$(FLOW_OUT))/reports
 	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(3) ] && [ "$$(cat $(FLOW_OUT)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+	if [ -f $(3) ] && [ "$$(cat $(or $(5),$(FLOW_OUT))/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
-		rm -f $(FLOW_OUT)/$(1).stamp; \
-		echo "$(1): running, log in $(FLOW_OUT)/logs/$(1).log"; \
-		if ! /usr/bin/time -v -o $(FLOW_OUT)/logs/$(1).time $(4) > $(FLOW_OUT)/logs/$(1).log 2>&1; then \
-			tail -n 20 $(FLOW_OUT)/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
+		rm -f $(or $(5),$(FLOW_OUT))/$(1).stamp; \
+		echo "$(1): running, log in $(or $(5),$(FLOW_OUT))/logs/$(1).log"; \
+		if ! /usr/bin/time -v -o $(or $(5),$(FLOW_OUT))/logs/$(1).time $(4) > $(or $(5),$(FLOW_OUT))/logs/$(1).log 2>&1; then \
+			tail -n 20 $(or $(5),$(FLOW_OUT))/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
 		fi; \
-		echo "$$hash" > $(FLOW_OUT)/$(1).stamp; \
-		grep -E "Elapsed|Maximum resident" $(FLOW_OUT)/logs/$(1).time | sed 's/^\s*/    /'; \
+		echo "$$hash" > $(or $(5),$(FLOW_OUT))/$(1).stamp; \
+		grep -E "Elapsed|Maximum resident" $(or $(5),$(FLOW_OUT))/logs/$(1).time | sed 's/^\s*/    /'; \
 	fi
 endef
 
@@ -112,12 +112,69 @@ views: eco
 clock-report: eco
 	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl
 
-# Everything from the sources, then sign-off and the project's own checks
-signoff: views
-	signoff run signoff/drfm.toml --out build/signoff/full -j 8; status=$$?; \
-	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl || status=1; \
-	$(MAKE) own-requirements own-checks || status=1; \
+# Release 1.2, the clip flag, as an ECO on release 1.1.1's 15_eco. The base stages above stay as
+# they are; the ECO works in a folder of its own, and its database is the released design.
+ECO_OUT := build/eco
+ECO_SOURCE := $(ECO_OUT)/source
+ECO_PATCH := eco/clip_flag.patch
+ECO_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+ECO_STAGE := 16_clip
+ECO_ENV := ECO_OUT=$(ECO_OUT) ECO_BASE=$(FLOW_OUT)/15_eco.odb
+SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: eco-source eco-synth eco-base eco-clip eco-views
+
+# Patched copy of the sources, and its synthesis by the base's script
+eco-source:
+	$(call stage,eco_source,design.json $(DESIGN_FILES) tb/drfm_model.sv tb/drfm_tb.sv $(ECO_PATCH) eco/source.sh,$(ECO_SOURCE)/design.json,sh eco/source.sh $(ECO_PATCH) $(ECO_SOURCE),$(ECO_OUT))
+
+eco-synth: eco-source
+	$(call stage,eco_synth,$(ECO_SOURCE)/design.json $(ECO_FILES) flow/synth.tcl flow/abc.script,$(ECO_OUT)/01_synth.v,env FLOW_OUT=$(ECO_OUT) DESIGN_FILES="$(ECO_FILES)" yosys -c flow/synth.tcl,$(ECO_OUT))
+
+# The rebuilt base must be release 1.1.1's routed design
+eco-base: eco
+	@sha256sum -c eco/base_def.sha256 || { echo "eco: the rebuilt 15_eco.def differs from release 1.1.1's"; exit 1; }
+
+# Cones, edit and placement, routing of the changed nets alone, then fill and the final database
+eco-clip: eco-base eco-synth
+	$(call stage,16_cones,$(FLOW_OUT)/01_synth.v $(ECO_OUT)/01_synth.v eco/cones.py,$(ECO_OUT)/edits.tcl,python3 eco/cones.py $(FLOW_OUT)/01_synth.v $(ECO_OUT)/01_synth.v $(ECO_OUT)/edits.tcl --liberty $(SLOW_LIB),$(ECO_OUT))
+	$(call stage,16_edit,$(FLOW_OUT)/15_eco.def $(ECO_OUT)/edits.tcl eco/edit.tcl,$(ECO_OUT)/edit.def,env $(ECO_ENV) $(OPENROAD) eco/edit.tcl,$(ECO_OUT))
+	$(call stage,16_route,$(ECO_OUT)/edit.def $(ECO_OUT)/eco_nets.txt eco/route.sh eco/route.tcl flow/settings.tcl,$(ECO_OUT)/routed.def,env $(ECO_ENV) sh eco/route.sh,$(ECO_OUT))
+	$(call stage,16_splice,$(ECO_OUT)/edit.def $(ECO_OUT)/routed.def $(ECO_OUT)/routed_nets.txt eco/splice.py,$(ECO_OUT)/spliced.def,python3 eco/splice.py $(ECO_OUT)/edit.def $(ECO_OUT)/routed.def $(ECO_OUT)/routed_nets.txt $(ECO_OUT)/spliced.def,$(ECO_OUT))
+	$(call stage,$(ECO_STAGE),$(ECO_OUT)/spliced.def $(COMMON) eco/finish.tcl,$(ECO_OUT)/$(ECO_STAGE).odb,env $(ECO_ENV) FLOW_OUT=$(ECO_OUT) $(OPENROAD) eco/finish.tcl,$(ECO_OUT))
+	$(call stage,16_gds,$(ECO_OUT)/$(ECO_STAGE).def $(STREAM),$(ECO_OUT)/$(ECO_STAGE).gds,sh $(STREAM) $(ECO_OUT)/$(ECO_STAGE).def $(ECO_OUT)/$(ECO_STAGE).gds,$(ECO_OUT))
+	$(call stage,16_picture,$(ECO_OUT)/$(ECO_STAGE).gds flow/layout_picture.py,$(ECO_OUT)/reports/layout.png,$(PICTURE) -rd gds=$(ECO_OUT)/$(ECO_STAGE).gds -rd png=$(ECO_OUT)/reports/layout.png,$(ECO_OUT))
+
+# Hand-off views of the ECO database, made as the base's are
+ECO_VIEWS := $(ECO_OUT)/views
+ECO_VIEW_ENV := FLOW_OUT=$(ECO_OUT) FLOW_VIEW_STAGE=$(ECO_STAGE) FLOW_VIEWS=$(ECO_VIEWS)
+ECO_VIEW_FILES := $(ECO_VIEWS)/drfm.lef $(ECO_VIEWS)/drfm.v $(ECO_VIEWS)/drfm_slow.lib $(ECO_VIEWS)/drfm_typical.lib \
+	$(ECO_VIEWS)/drfm_fast.lib $(ECO_VIEWS)/drfm_slow.spef $(ECO_VIEWS)/drfm_typical.spef $(ECO_VIEWS)/drfm_fast.spef
+eco-views: eco-clip
+	@mkdir -p $(ECO_VIEWS)
+	$(call stage,views_layout,$(ECO_OUT)/$(ECO_STAGE).odb $(ECO_OUT)/$(ECO_STAGE).gds $(COMMON) flow/views.tcl,$(ECO_VIEWS)/drfm.lef,env $(ECO_VIEW_ENV) $(OPENROAD) flow/views.tcl,$(ECO_OUT))
+	$(call stage,views_slow,$(ECO_OUT)/$(ECO_STAGE).odb $(COMMON) flow/timing_view.tcl,$(ECO_VIEWS)/drfm_slow.lib,env $(ECO_VIEW_ENV) FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl,$(ECO_OUT))
+	$(call stage,views_typical,$(ECO_OUT)/$(ECO_STAGE).odb $(COMMON) flow/timing_view.tcl,$(ECO_VIEWS)/drfm_typical.lib,env $(ECO_VIEW_ENV) FLOW_CORNER=typical $(OPENROAD) flow/timing_view.tcl,$(ECO_OUT))
+	$(call stage,views_fast,$(ECO_OUT)/$(ECO_STAGE).odb $(COMMON) flow/timing_view.tcl,$(ECO_VIEWS)/drfm_fast.lib,env $(ECO_VIEW_ENV) FLOW_CORNER=fast $(OPENROAD) flow/timing_view.tcl,$(ECO_OUT))
+	$(call stage,views_func_sdc,$(ECO_OUT)/$(ECO_STAGE).odb $(COMMON) flow/sdc_view.tcl,$(ECO_VIEWS)/drfm_func.sdc,env $(ECO_VIEW_ENV) FLOW_MODE=func $(OPENROAD) flow/sdc_view.tcl,$(ECO_OUT))
+	$(call stage,views_shift_sdc,$(ECO_OUT)/$(ECO_STAGE).odb $(COMMON) flow/sdc_view.tcl,$(ECO_VIEWS)/drfm_shift.sdc,env $(ECO_VIEW_ENV) FLOW_MODE=shift $(OPENROAD) flow/sdc_view.tcl,$(ECO_OUT))
+	$(call stage,views_check_func,$(ECO_VIEW_FILES) $(ECO_VIEWS)/drfm_func.sdc $(ECO_OUT)/reports/views_func.txt $(COMMON) flow/sdc_view.tcl,$(ECO_OUT)/logs/views_check_func.log,env $(ECO_VIEW_ENV) FLOW_MODE=func FLOW_VIEW_CHECK=1 $(OPENROAD) flow/sdc_view.tcl,$(ECO_OUT))
+	$(call stage,views_check_shift,$(ECO_VIEW_FILES) $(ECO_VIEWS)/drfm_shift.sdc $(ECO_OUT)/reports/views_shift.txt $(COMMON) flow/sdc_view.tcl,$(ECO_OUT)/logs/views_check_shift.log,env $(ECO_VIEW_ENV) FLOW_MODE=shift FLOW_VIEW_CHECK=1 $(OPENROAD) flow/sdc_view.tcl,$(ECO_OUT))
+
+# Everything from the sources, then sign-off and the project's own checks. Release 1.2 is the ECO
+# database: the base's sign-off run goes beside the ECO stages, then the ECO's sign-off run beside
+# the project's checks on its database.
+ECO_DB := $(ECO_OUT)/$(ECO_STAGE).odb
+signoff: views eco-synth
+	@mkdir -p build/signoff
+	signoff run signoff/drfm.toml --out build/signoff/full -j 6 > build/signoff/full.log 2>&1 & base=$$!; \
+	$(MAKE) eco-views; status=$$?; \
+	wait $$base || status=1; tail -n 2 build/signoff/full.log; \
+	[ $$status -eq 0 ] || exit 1; \
+	signoff run signoff/drfm_eco.toml --out build/signoff/eco -j 8 > build/signoff/eco.log 2>&1 & eco=$$!; \
+	CHECK_DATABASE=$(ECO_DB) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CLOCK_REPORT_DATABASE=$(ECO_DB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	$(MAKE) own-requirements eco-own-checks || status=1; \
+	wait $$eco || status=1; cat build/signoff/eco.log; \
 	exit $$status
 
 # CI: synthesis through global placement and the stitching that follows it, then constraints,
@@ -172,3 +229,19 @@ output-timing:
 antenna-strict:
 	sh scripts/antenna_strict.sh $(FLOW_OUT)/15_eco.gds build/own/antenna_strict
 own-checks: scan-shift reset-x bist-fault ir-report output-timing antenna-strict
+
+# The same checks on the ECO database, with the patched copy's bench, and the base nets that the ECO
+# changed against those it routed; each runs whatever the others give
+.PHONY: eco-own-checks
+eco-own-checks: export DRFM_DESIGN = $(ECO_SOURCE)/design.json
+eco-own-checks:
+	status=0; \
+	python3 eco/rerouted.py $(FLOW_OUT)/15_eco.def $(ECO_OUT)/$(ECO_STAGE).def $(ECO_OUT)/routed_nets.txt || status=1; \
+	python3 scripts/scan_shift.py $(ECO_DB) || status=1; \
+	python3 scripts/reset_x_check.py $(ECO_DB) || status=1; \
+	python3 scripts/bist_fault.py rtl --out build/own/rtl_eco/bist_fault || status=1; \
+	python3 scripts/bist_fault.py $(ECO_DB) || status=1; \
+	python3 scripts/power_compare.py $(ECO_DB) && python3 scripts/ir_report.py $(ECO_DB) || status=1; \
+	OUTPUT_TIMING_DATABASE=$(ECO_DB) OUTPUT_TIMING_VIEWS=$(ECO_VIEWS) openroad -exit -no_init scripts/output_timing.tcl || status=1; \
+	sh scripts/antenna_strict.sh $(ECO_OUT)/$(ECO_STAGE).gds build/own/antenna_strict_eco || status=1; \
+	exit $$status

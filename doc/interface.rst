@@ -207,8 +207,8 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
      - ``ID``
      - 31:0
      - read
-     - 0x4452_0105
-     - identification; the low byte is ``CHANNELS``
+     - 0x4452_0205
+     - identification. Bits 31:16 read 0x4452, bits 15:8 are the revision (0x01 in releases 1.0 to 1.1.1, 0x02 from release 1.2), and the low byte is ``CHANNELS``
    * - 0x01
      - ``CTRL``
      - 0 ``RUN``
@@ -239,6 +239,12 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
      - read, write 1 to clear
      - 0
      - a malformed packet was dropped
+   * -
+     -
+     - 9 ``DAC_CLIP``
+     - read, write 1 to clear
+     - 0
+     - from release 1.2: a valid output sample was clipped, because its I or Q sum of the contributing channels lay outside -32768 to 32767 and the DAC word was saturated. The bit is set in the cycle after that sample appears at ``dac_i`` and ``dac_q`` with ``dac_valid`` high. Samples with ``dac_valid`` low never set it. A core reset clears it
    * - 0x03
      - ``FRAME_LAST``
      - 7:0
@@ -326,6 +332,10 @@ Only the parser writes registers and requests table accesses, one packet at a ti
      - the set applied is the whole staged set as it stood when the chirp start was seen, never a part of one write's effect on a sample. An apply that arrives in the cycle of the chirp start or later waits for the next one
    * - write 1 to a ``STATUS`` bit in the cycle in which its error is raised again
      - the error wins and the bit stays set
+   * - write 1 to ``STATUS.DAC_CLIP`` in the cycle in which a clipped sample sets it (release 1.2)
+     - the clip wins and the bit stays set. A clipped sample that reaches the DAC port after the clearing write's cycle sets the bit again, so a scene that keeps clipping reads 1 after every clear
+   * - register read of ``STATUS`` while a clipped sample is still in the output pipeline (release 1.2)
+     - the read returns ``DAC_CLIP`` as it stands in the cycle in which the parser takes the header. A sample that appears at the DAC port in cycle t is seen by reads taken in cycle t + 1 and later, and not by earlier ones. Seen from the host the order is free, so read ``STATUS`` after the samples of interest have left the block, for example a chirp later
    * - BIST start while traffic runs
      - ``RUN`` clears with the start, channel outputs fall to zero, commits stop and ``CHANNEL_STATE`` reads 0. After ``DONE`` every entry reads as off, and channels return only after a table reload, ``FRAME_RESTART`` as needed and ``RUN``
    * - BIST start while BIST runs

@@ -165,6 +165,8 @@ Output sum
 
 A channel that is off, muted or under BIST adds exactly zero, whatever its gated datapath registers hold.
 
+From release 1.2 the output sum also reports clipping. In the cycle in which the DAC registers load a word, a ``clip`` register beside them loads 1 if that slot is valid and its I or Q total lies outside -32768 to 32767. The stage-15 totals are 19 bits wide, so this is the case exactly when their top four bits are not all equal. The register file keeps the pulse as the sticky bit ``STATUS.DAC_CLIP``, which the host clears by writing 1. A clip in the cycle of a clearing write wins, and a core reset clears both registers. A sum of exactly 32767 or -32768 is not a clip. The register file runs on the ungated clock, so a clip is flagged whichever channels are on. Release 1.2 also sets ``ID`` bits 15:8, the revision, to 0x02 (0x01 in releases 1.0 to 1.1.1). The interface description gives the register rows and the cycle in which a read sees the bit.
+
 Channels and scenario tables
 ----------------------------
 
@@ -446,6 +448,22 @@ Five channel lanes are stacked south to north above a south strip of about 40 um
 Supply enters only at five taps per rail, where the chip's TopMetal2 straps cross the block north to south. The block's supply pins are five TopMetal1 stripes per rail, centred at x = (2k+1)W/10. The static drop limit of 2% (24 mV) at 1.25 times the power-virus power is 1.6% (19.2 mV) at virus power, because the drop is linear in current. With a first estimate of 80 to 110 mW, each tap stripe carries about 20 mA. The measured virus power is about 150 mW, so each stripe carries about 25 mA.
 
 The drop is taken from the supply pins, since the chip's TopMetal2 strap covers each pin stripe over its full height. Inside the block the current reaches the cells through Metal1 rails, via stacks at every crossing of a rail and a TopMetal1 stripe (one stripe pair every 132 um), and Metal5 straps along the rails (one pair every 60.48 um, and every 30.24 um over the mixer cluster between the delay lines and the stripe pair west of the scenario tables). A stripe pair that would straddle a macro's keep-out edge is moved off it toward the logic, with 24 um left free beside the keep-out, since pdngen cuts a stripe at the keep-out and the rows beside the macro would then hang on the next pair. This applies to the pair west of the tables, which stands at x = 1,690 and 1,706 um rather than 1,726 and 1,742 um. The first layout had the delay lines' east edge under the second tap pair, so the densest logic, just east of the delay lines, hung on the ends of Metal1 rails fed from stacks 110 um away, and the drop there was 23 mV at virus power. Two of the five tap pairs (x = 802 and 1,330 um) now stand over the logic gap, against one before, and the Metal5 straps over the cluster are twice as dense.
+
+Release 1.2 by ECO
+------------------
+
+Release 1.2 adds the clip flag as an ECO on release 1.1.1's routed database, because that database is signed off and a rebuild would reopen closure for two flip-flops. The base's RTL, testbench, constraints and flow stay exactly as in release 1.1.1, so ``make`` rebuilds its ``15_eco`` database, and the ECO stage first compares the rebuilt DEF with the checksum of release 1.1.1's (``eco/base_def.sha256``). The RTL and bench change is one patch, ``eco/clip_flag.patch``, which ``eco/source.sh`` applies to a copy in ``build/eco/source``. Everything the ECO writes lies in ``build/eco``, and its database ``16_clip`` is the released design.
+
+The steps are:
+
+#. The patched copy is synthesized with the base's own script (``flow/synth.tcl``).
+#. ``eco/cones.py`` finds the registers whose next state changed by simulating both netlists on the same random register, port and SRAM values (65,536 patterns): the two new registers and the parser's read-value bits 8 and 9. It copies their fan-in cones from the new netlist, and a cone stops at any net that the base netlist already drives with the same gate on the same inputs, so that the copy reuses the base's logic wherever synthesis left it unchanged.
+#. ``eco/edit.tcl`` adds the copied gates and the two scan flip-flops to the base database, moves the two read-value registers to their new cones and sweeps the base gates left without a load. New cells go to the free site nearest the mean of their neighbours where no Metal2 wire or via of the base covers one of their pins, since the base wiring stays and every new pin must be reachable from above. No base cell moves.
+#. Each new flip-flop's clock pin joins the nearest leaf net of the ungated ``clk`` tree that drives at most seven sinks (the walk from the port stops at the channels' clock gates), its scan enable joins the nearest ``scan_en`` net with at most seven loads, and it goes into the nearest ``clk`` chain behind the nearest chained flip-flop. The stage writes its own chain report beside its database.
+#. ``eco/route.tcl`` routes only the nets whose pins changed, in a scratch session from the DEF in which every other net is special wiring, so that the detailed router can't move it, and ``eco/splice.py`` copies their wiring into the edited DEF. A held neighbour that the router can't keep its spacing to is let go and routed with them in a new session (``eco/route.sh``).
+#. ``eco/finish.tcl`` reads the spliced DEF, fills and connects the supplies, and writes the database, DEF and netlist. The GDS, layout picture and every hand-off view are made from it as for the base.
+
+The clip pulse crosses from the output sum to the register file. The plan allowed for up to about 2.5 mm there, and the stage buffers any new register output that runs further than 600 um, but in the base's placement the two registers' cones lie about 240 um apart, so no buffer is needed.
 
 Units
 -----

@@ -49,7 +49,7 @@ def main():
 
     # The design: its RTL as the bench list gives it, or the netlist with cells from Liberty
     if rtl:
-        with open("design.json") as handle:
+        with open(netsim.DESIGN) as handle:
             design = json.load(handle)["files"]
         sources = netsim.BENCH + [PROBE] + design + [os.path.join(netsim.OWN_MODELS, "sg13g2_slgcp_1.v")] \
             + netsim.sram_models()

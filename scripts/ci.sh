@@ -26,6 +26,9 @@ step() {
 # Sign-off's lock, design, bench, coverage and mutants checks need only the sources
 step function signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 
+# Release 1.2's patched copy: its design description and bench
+step eco_function sh -c 'make eco-source && signoff run signoff/drfm_eco.toml --only design,bench --out build/ci/eco_function -j 8'
+
 # Synthesis through detailed placement, with the flow's own constraint and supply checks
 step flow make ci-place place
 

@@ -1,4 +1,5 @@
 # Shared steps of the netlist checks: export, cell models, Verilator builds
+import json
 import os
 import re
 import shutil
@@ -181,7 +182,10 @@ def file_hash(paths):
     return digest.hexdigest()
 
 
-BENCH = ["tb/drfm_model.sv", "tb/drfm_tb.sv"]
+# The bench of the base, or of a patched copy's description (DRFM_DESIGN, for the ECO)
+DESIGN = os.environ.get("DRFM_DESIGN", "design.json")
+with open(os.path.join(ROOT, DESIGN)) as handle:
+    BENCH = json.load(handle)["bench"]["files"]
 DUMP_TOP = os.path.join("scripts", "own", "power_dump_tb.sv")
 DUMP_SCOPE = "power_dump_tb/tb/dut"
 

@@ -1,0 +1,638 @@
+# Functional ECO on the signed-off database: new cones in, dead gates out, new cells placed,
+# clock, scan enable and scan chain joined, and the nets to route listed
+
+set eco_out $::env(ECO_OUT)
+file mkdir $eco_out/reports
+read_db $::env(ECO_BASE)
+source $eco_out/edits.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set log [open $eco_out/reports/edit.txt w]
+
+proc note {text} {
+    puts $::log $text
+    puts $text
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# Netlist names as the database keeps them, with brackets escaped
+proc db_name {name} {
+    return [string map {\[ \\[ \] \\]} $name]
+}
+
+# Nets whose connections change, by name
+set touched [dict create]
+proc touch {net} {
+    dict set ::touched [$net getName] 1
+}
+
+# New nets and cells
+set new_nets [dict create]
+proc new_net {name} {
+    if {![dict exists $::new_nets $name]} {
+        if {[$::block findNet [db_name $name]] ne "NULL"} { error "net $name exists in the base" }
+        dict set ::new_nets $name [odb::dbNet_create $::block [db_name $name]]
+    }
+    return [dict get $::new_nets $name]
+}
+
+proc reference_net {reference} {
+    lassign $reference kind name pin
+    switch $kind {
+        new { return [new_net $name] }
+        port { return [[$::block findBTerm [db_name $name]] getNet] }
+        pin {
+            set inst [$::block findInst [db_name $name]]
+            if {$inst eq "NULL"} { error "base cell $name not found" }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "base pin $name/$pin has no net" }
+            return $net
+        }
+    }
+    error "unknown reference $reference"
+}
+
+set flop_master [$db findMaster sg13g2_sdfrbpq_1]
+set added {}
+foreach cell $eco_cells {
+    lassign $cell name master
+    lappend added [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+}
+set flops {}
+foreach flop $eco_flops {
+    lassign $flop name clock
+    if {$clock ne "clk"} { error "new register $name is clocked by $clock, not clk" }
+    set inst [odb::dbInst_create $block $flop_master [db_name $name]]
+    lappend flops $inst
+    lappend added $inst
+}
+foreach connection $eco_connections {
+    lassign $connection name pin reference
+    set net [reference_net $reference]
+    [[$block findInst [db_name $name]] findITerm $pin] connect $net
+    touch $net
+}
+
+# Changed registers take their new next state
+set orphans {}
+foreach change $eco_rewired {
+    lassign $change name pin reference
+    set iterm [[$block findInst [db_name $name]] findITerm $pin]
+    lappend orphans [$iterm getNet]
+    $iterm disconnect
+    set net [reference_net $reference]
+    $iterm connect $net
+    touch $net
+}
+
+# Sweep the gates left without a load
+set swept {}
+while {[llength $orphans]} {
+    set net [lindex $orphans 0]
+    set orphans [lrange $orphans 1 end]
+    if {[llength [loads_of $net]] || [llength [$net getBTerms]]} {
+        touch $net
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            touch $net
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $orphans [$iterm getNet]] < 0} {
+                lappend orphans [$iterm getNet]
+            }
+        }
+        lappend swept [list [$inst getName] [$master getName]]
+        odb::dbInst_destroy $inst
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+}
+note "cells added: [llength $added], of them [llength $flops] registers"
+note "cells swept: [llength $swept]"
+foreach cell $swept { note "  swept [lindex $cell 0] ([lindex $cell 1])" }
+
+# Placement. Each new register sits at the mean of the base pins of its own fan-in cone, and each
+# new gate at the mean of its neighbours, the new registers' outputs left out: the clip output
+# crosses the die and is buffered below.
+set registers_out {}
+foreach inst $flops { lappend registers_out [[$inst findITerm Q] getNet] }
+
+# A cell's neighbours: the driver of each input and the loads of its output
+proc neighbours {inst skip} {
+    set list {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $skip $net] >= 0} continue
+        if {[$iterm isInputSignal]} {
+            set driver [driver_of $net]
+            if {$driver ne ""} { lappend list [$driver getInst] }
+        } else {
+            foreach load [loads_of $net] { lappend list [$load getInst] }
+        }
+    }
+    return $list
+}
+
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set position [dict create]
+set is_new [dict create]
+foreach inst $added { dict set is_new $inst 1 }
+foreach inst $added {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach other [neighbours $inst $registers_out] {
+        if {[dict exists $is_new $other]} continue
+        lassign [center $other] x y
+        incr xs $x
+        incr ys $y
+        incr count
+    }
+    dict set position $inst [expr {$count ? [list [expr {$xs / $count}] [expr {$ys / $count}]] : {0 0}}]
+}
+
+# The registers' cones: base pins reached through new gates only
+foreach inst $flops {
+    set seen [dict create $inst 1]
+    set front [list $inst]
+    set points {}
+    while {[llength $front]} {
+        set current [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set driver [driver_of [$iterm getNet]]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {[dict exists $seen $source]} continue
+            dict set seen $source 1
+            if {[dict exists $is_new $source] && [lsearch -exact $flops $source] < 0} {
+                lappend front $source
+            } elseif {![dict exists $is_new $source]} {
+                lappend points [center $source]
+            }
+        }
+    }
+    if {![llength $points]} { error "register [$inst getName] has no base cell in its cone" }
+    set xs 0
+    set ys 0
+    foreach point $points {
+        incr xs [lindex $point 0]
+        incr ys [lindex $point 1]
+    }
+    dict set position $inst [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
+}
+
+# Weighted medians, new neighbours counted twice: a gate with one far base input then stays with
+# its own cone, and the far input takes one long wire. With plain means, run 24's first trial
+# strung the read-value cone 1.2 mm to the west and back and missed setup by 0.38 ns.
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $added {
+        if {[lsearch -exact $flops $inst] >= 0} continue
+        set xs {}
+        set ys {}
+        foreach other [neighbours $inst $registers_out] {
+            set weight [expr {[dict exists $is_new $other] ? 2 : 1}]
+            lassign [expr {[dict exists $is_new $other] ? [dict get $position $other] : [center $other]}] x y
+            for {set copy 0} {$copy < $weight} {incr copy} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} { dict set position $inst [list [median $xs] [median $ys]] }
+    }
+}
+
+# Buffers on the clip path, about every 600 um along an L from the register to its loads
+set buffer_master [$db findMaster sg13g2_buf_4]
+set spacing [expr {600 * $dbu}]
+foreach net $registers_out {
+    set driver [driver_of $net]
+    set loads [loads_of $net]
+    set from [dict get $position [$driver getInst]]
+    set xs 0
+    set ys 0
+    foreach iterm $loads {
+        lassign [dict get $position [$iterm getInst]] x y
+        incr xs $x
+        incr ys $y
+    }
+    set to [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
+    set length [distance $from $to]
+    set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+    note "[$net getName]: [llength $loads] loads, [format %.0f [expr {double($length) / $dbu}]] um away, $count buffers"
+    if {$count < 1} continue
+    foreach iterm $loads { $iterm disconnect }
+    set previous $net
+    set dx [expr {[lindex $to 0] - [lindex $from 0]}]
+    set dy [expr {[lindex $to 1] - [lindex $from 1]}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {double($length) * $index / ($count + 1)}]
+        if {$along <= abs($dx)} {
+            set point [list [expr {int([lindex $from 0] + ($dx < 0 ? -$along : $along))}] [lindex $from 1]]
+        } else {
+            set rest [expr {$along - abs($dx)}]
+            set point [list [lindex $to 0] [expr {int([lindex $from 1] + ($dy < 0 ? -$rest : $rest))}]]
+        }
+        set name [$net getName]_buffer_$index
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        [$buffer findITerm A] connect $previous
+        set previous [new_net [$net getName]_$index]
+        [$buffer findITerm X] connect $previous
+        touch $previous
+        dict set position $buffer $point
+        dict set is_new $buffer 1
+        lappend added $buffer
+    }
+    foreach iterm $loads { $iterm connect $previous }
+}
+
+# Legal sites near those points. The base wiring stays where it is, so a new cell goes only where
+# no base cell sits and no Metal2 wire or Metal1 to Metal3 via covers one of its pins: in run 24's
+# first placement 65 of 92 new cells lay under Metal2 wires, and the router left 87 violations at
+# their pins. Base cells don't move.
+remove_fillers
+set rows [lsort -integer -index 1 [lmap row [$block getRows] { list $row [lindex [$row getOrigin] 1] }]]
+set row_base [lindex $rows 0 1]
+set row_height [[[lindex $rows 0 0] getSite] getHeight]
+set segments [dict create]
+foreach entry $rows {
+    lassign $entry row y
+    set key [expr {($y - $row_base) / $row_height}]
+    set site [$row getSite]
+    lassign [$row getOrigin] x0
+    dict lappend segments $key [list $x0 [expr {$x0 + [$row getSiteCount] * [$site getWidth]}] [$site getWidth] $y [$row getOrient]]
+}
+
+proc block_box {x1 y1 x2 y2 {kind blocked}} {
+    set first [expr {max(0, ($y1 - $::row_base) / $::row_height)}]
+    set last [expr {($y2 - 1 - $::row_base) / $::row_height}]
+    for {set key $first} {$key <= $last} {incr key} {
+        dict lappend ::$kind $key [list $x1 $x2]
+    }
+}
+
+set blocked [dict create]
+set covered [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst]} continue
+    set box [$inst getBBox]
+    block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Metal2 and the vias that land on it, with 0.3 um on each side for the pins' own vias
+set margin [expr {round(0.3 * $dbu)}]
+set metal2_layers {Metal2}
+proc on_metal2 {via} {
+    return [expr {[[$via getBottomLayer] getName] eq "Metal2" || [[$via getTopLayer] getName] eq "Metal2"}]
+}
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set wire_shapes 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $path_iterator begin $wire
+        while {[$path_iterator getNextPath $path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || ![on_metal2 $via]} continue
+                } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+                    continue
+                }
+                block_box [expr {[$shape xMin] - $margin}] [$shape yMin] [expr {[$shape xMax] + $margin}] [$shape yMax] covered
+                incr wire_shapes
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {$via eq "NULL" || ![on_metal2 $via]} continue
+            } elseif {[[$box getTechLayer] getName] ne "Metal2"} {
+                continue
+            }
+            block_box [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax] covered
+            incr wire_shapes
+        }
+    }
+}
+note "placement: $wire_shapes wire and via shapes on Metal2 held clear of new cells' pins"
+
+proc merged {key {kind blocked}} {
+    upvar #0 $kind intervals
+    set list [lsort -integer -index 0 [expr {[dict exists $intervals $key] ? [dict get $intervals $key] : {}}]]
+    set result {}
+    foreach interval $list {
+        lassign $interval a b
+        if {[llength $result] && $a <= [lindex $result end 1]} {
+            lset result end 1 [expr {max($b, [lindex $result end 1])}]
+        } else {
+            lappend result [list $a $b]
+        }
+    }
+    return $result
+}
+
+foreach key [dict keys $covered] { dict set covered $key [merged $key covered] }
+
+# Pin spans of a master along x, from its signal pins' shapes
+proc pin_spans {master} {
+    set spans {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { lappend spans [list [$box xMin] [$box xMax]] }
+        }
+    }
+    return $spans
+}
+
+proc pins_clear {key x spans} {
+    if {![dict exists $::covered $key]} { return 1 }
+    set list [dict get $::covered $key]
+    foreach span $spans {
+        set a [expr {$x + [lindex $span 0]}]
+        set b [expr {$x + [lindex $span 1]}]
+        set index [lsearch -integer -bisect -index 0 $list $b]
+        if {$index >= 0 && [lindex $list $index 1] > $a} { return 0 }
+    }
+    return 1
+}
+
+# Best spot in one row for a cell wanted at x: the nearest free site-aligned place with clear pins
+proc best_in_row {key x width spans limit} {
+    if {![dict exists $::segments $key]} { return {} }
+    set taken [merged $key]
+    set best {}
+    foreach segment [dict get $::segments $key] {
+        lassign $segment start end site_width y orient
+        set gaps {}
+        set cursor $start
+        foreach interval $taken {
+            lassign $interval a b
+            if {$b <= $cursor || $a >= $end} continue
+            if {$a > $cursor} { lappend gaps [list $cursor $a] }
+            set cursor [expr {max($cursor, $b)}]
+        }
+        if {$cursor < $end} { lappend gaps [list $cursor $end] }
+        foreach gap $gaps {
+            lassign $gap a b
+            set left [expr {$start + (($a - $start + $site_width - 1) / $site_width) * $site_width}]
+            set right [expr {$start + (($b - $width - $start) / $site_width) * $site_width}]
+            if {$right < $left} continue
+            set spot [expr {min(max($x, $left), $right)}]
+            set spot [expr {$start + (($spot - $start) / $site_width) * $site_width}]
+            if {$spot < $left} { set spot $left }
+            for {set offset 0} {1} {incr offset $site_width} {
+                set tried 0
+                foreach candidate [list [expr {$spot - $offset}] [expr {$spot + $offset}]] {
+                    if {$candidate < $left || $candidate > $right} continue
+                    set tried 1
+                    set cost [expr {abs($candidate - $x)}]
+                    if {$cost > $limit || ([llength $best] && $cost >= [lindex $best 0])} continue
+                    if {[pins_clear $key $candidate $spans]} { set best [list $cost $candidate $y $orient] }
+                }
+                if {!$tried || ([llength $best] && abs($spot - $x) + $offset >= [lindex $best 0]) || $offset > $limit} break
+            }
+        }
+    }
+    return $best
+}
+
+foreach inst $added {
+    set master [$inst getMaster]
+    lassign [dict get $position $inst] x y
+    set x [expr {$x - [$master getWidth] / 2}]
+    set home [expr {($y - $row_base) / $row_height}]
+    set spans [pin_spans $master]
+    set best {}
+    set limit [expr {300 * $dbu}]
+    for {set step 0} {$step < 200} {incr step} {
+        if {[llength $best] && $step * $row_height > [lindex $best 0]} break
+        foreach key [lsort -unique [list [expr {$home - $step}] [expr {$home + $step}]]] {
+            set spot [best_in_row $key $x [$master getWidth] $spans [expr {[llength $best] ? [lindex $best 0] : $limit}]]
+            if {![llength $spot]} continue
+            lassign $spot cost spot_x spot_y orient
+            set cost [expr {$cost + abs($spot_y + $row_height / 2 - $y)}]
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $spot_x $spot_y $orient $key] }
+        }
+    }
+    if {![llength $best]} { error "no free site for [$inst getName]" }
+    lassign $best cost spot_x spot_y orient key
+    $inst setOrient $orient
+    $inst setLocation $spot_x $spot_y
+    $inst setPlacementStatus PLACED
+    dict lappend blocked $key [list $spot_x [expr {$spot_x + [$master getWidth]}]]
+    if {$cost > 50 * $dbu} { note "  [$inst getName] placed [format %.1f [expr {double($cost) / $dbu}]] um from its point" }
+}
+check_placement -verbose
+
+# Clock: the nearest leaf of the ungated clk tree with room for one more sink. The walk from the
+# port goes through buffers, inverters and delay cells and stops at clock gates.
+proc tree_nets {port} {
+    set nets {}
+    set front [list [[$::block findBTerm $port] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        lappend nets $net
+        foreach iterm [loads_of $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+proc sink_center {net} {
+    set xs 0
+    set ys 0
+    set loads [loads_of $net]
+    foreach iterm $loads {
+        lassign [center [$iterm getInst]] x y
+        incr xs $x
+        incr ys $y
+    }
+    return [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
+}
+
+proc nearest_net {nets inst accept} {
+    set best ""
+    set best_distance 0
+    foreach net $nets {
+        if {![{*}$accept $net]} continue
+        set d [distance [sink_center $net] [center $inst]]
+        if {$best eq "" || $d < $best_distance} {
+            set best $net
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} { error "no net with room for [$inst getName]" }
+    return [list $best [expr {double($best_distance) / $::dbu}]]
+}
+
+proc clock_leaf {net} {
+    set loads [loads_of $net]
+    if {![llength $loads] || [llength $loads] > 7} { return 0 }
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { return 0 }
+    }
+    return 1
+}
+
+proc enable_leaf {net} {
+    set loads [loads_of $net]
+    if {![llength $loads] || [llength $loads] > 7} { return 0 }
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "SCE"} { return 1 }
+    }
+    return 0
+}
+
+set clock_nets [tree_nets clk]
+set enable_nets [tree_nets scan_en]
+foreach inst $flops {
+    lassign [nearest_net $clock_nets $inst clock_leaf] net away
+    set sinks [llength [loads_of $net]]
+    [$inst findITerm CLK] connect $net
+    touch $net
+    note "[$inst getName]: clock from [$net getName] ($sinks sinks before, [format %.1f $away] um to their center)"
+    lassign [nearest_net $enable_nets $inst enable_leaf] net away
+    set loads [llength [loads_of $net]]
+    [$inst findITerm SCE] connect $net
+    touch $net
+    note "[$inst getName]: scan enable from [$net getName] ($loads loads before, [format %.1f $away] um)"
+}
+
+# Scan: each new register goes in behind the nearest chained register of a clk chain
+proc scan_next {net} {
+    foreach iterm [loads_of $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+        if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+            set output [[$iterm getInst] findITerm X]
+            set next [scan_next [$output getNet]]
+            if {$next ne ""} { return $next }
+        }
+    }
+    return ""
+}
+
+proc trace_chains {} {
+    set chains {}
+    for {set index 0} {[$::block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+        set flops {}
+        set inst [scan_next [[$::block findBTerm "scan_in\[$index\]"] getNet]]
+        while {$inst ne ""} {
+            lappend flops $inst
+            set inst [scan_next [[$inst findITerm Q] getNet]]
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+set chains [trace_chains]
+set clock_chains [lrange $chains 0 7]
+foreach inst $flops {
+    set best ""
+    foreach flops_of_chain $clock_chains {
+        foreach candidate [lrange $flops_of_chain 0 end-1] {
+            if {[lsearch -exact $flops $candidate] >= 0} continue
+            set d [distance [center $candidate] [center $inst]]
+            if {$best eq "" || $d < $best_distance} {
+                set best $candidate
+                set best_distance $d
+            }
+        }
+    }
+    set next [scan_next [[$best findITerm Q] getNet]]
+    set shift_in [$next findITerm SCD]
+    set net [$shift_in getNet]
+    $shift_in disconnect
+    [$inst findITerm SCD] connect $net
+    $shift_in connect [[$inst findITerm Q] getNet]
+    touch $net
+    note "[$inst getName]: scan between [$best getName] and [$next getName], [format %.1f [expr {double($best_distance) / $dbu}]] um"
+    set clock_chains [lrange [trace_chains] 0 7]
+}
+
+# Chain report of this database, in the stitching report's form
+set report [open $eco_out/reports/scan_chains.txt w]
+puts $report [format "%-6s %-8s %7s  %s" chain clock flops "first / last"]
+set index 0
+foreach flops [trace_chains] {
+    set clock [expr {$index < 8 ? "clk" : "cfg_clk"}]
+    puts $report [format "%-6d %-8s %7d  %s / %s" $index $clock [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    incr index
+}
+close $report
+note [exec cat $eco_out/reports/scan_chains.txt]
+
+# Nets to route: the new ones and every base net whose pins changed
+foreach name [dict keys $new_nets] { dict set touched $name 1 }
+set list [open $eco_out/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] eq "NULL"} continue
+    puts $list $name
+}
+close $list
+set base_touched 0
+foreach name [dict keys $touched] {
+    if {![dict exists $new_nets $name]} { incr base_touched }
+}
+note "nets to route: [dict size $touched], of them $base_touched base nets"
+close $log
+
+global_connect
+write_db $eco_out/edit.odb
+write_def $eco_out/edit.def
