@@ -171,7 +171,7 @@ signoff: views eco-synth
 	wait $$base || status=1; tail -n 2 build/signoff/full.log; \
 	[ $$status -eq 0 ] || exit 1; \
 	signoff run signoff/drfm_eco.toml --out build/signoff/eco -j 8 > build/signoff/eco.log 2>&1 & eco=$$!; \
-	CHECK_DATABASE=$(ECO_DB) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CLOCK_REPORT_DATABASE=$(ECO_DB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	$(MAKE) own-requirements eco-own-checks || status=1; \
 	wait $$eco || status=1; cat build/signoff/eco.log; \

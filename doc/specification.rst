@@ -463,7 +463,7 @@ The steps are:
 #. ``eco/route.tcl`` routes only the nets whose pins changed, in a scratch session from the DEF in which every other net is special wiring, so that the detailed router can't move it, and ``eco/splice.py`` copies their wiring into the edited DEF. A held neighbour that the router can't keep its spacing to is let go and routed with them in a new session (``eco/route.sh``).
 #. ``eco/finish.tcl`` reads the spliced DEF, fills and connects the supplies, and writes the database, DEF and netlist. The GDS, layout picture and every hand-off view are made from it as for the base.
 
-The clip pulse crosses from the output sum to the register file. The plan allowed for up to about 2.5 mm there, and the stage buffers any new register output that runs further than 600 um, but in the base's placement the two registers' cones lie about 240 um apart, so no buffer is needed.
+The clip pulse crosses from the output sum to the register file. The plan allowed for up to about 2.5 mm there, and the stage buffers any new register output that runs further than 600 um. In the base's placement the clip register lands about 500 um from the gate that reads it in the register file's cone, so no buffer is needed.
 
 Units
 -----

@@ -247,7 +247,18 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0 (main deck)
      - 53.2%
+   * - `24 <24_eco_trial.rst>`_
+     - release 1.2 trial: ECO stages of a23c0f0 on run 23's base (``make eco-clip``, checksum
+       matched), 90 cone gates and 2 flops in, 25 swept, 179 nets routed with every other net held;
+       ``drfm_eco`` sign-off 29 passed, antenna failed (2 nets); record written
+     - sign-off (16_clip)
+     - +0.173
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 53.2%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database.
+committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Run 24 is release 1.2's ECO on run 23's database, with the patched RTL in its own copy.

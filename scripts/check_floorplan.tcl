@@ -172,6 +172,9 @@ set tech [ord::get_db_tech]
 set highest [[$tech findLayer $highest_signal_layer] getRoutingLevel]
 set wrong {}
 if {![string match "*-$highest_signal_layer" $signal_layers]} { lappend wrong "flow routes signals on $signal_layers" }
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
@@ -185,9 +188,13 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $highest} { lappend wrong "[$net getName] on [[$shape getTechLayer] getName]" }
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $highest} { lappend wrong "[$net getName] on [[$shape getTechLayer] getName]" }
+        }
     }
 }
 foreach bterm [$block getBTerms] {

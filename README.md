@@ -6,7 +6,26 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.1.1 is **signed off**. It is release 1.1 with two corrections to the flow, which close release 1.1's one missed target, an SRAM clock outside its lead window. Global route and the placement estimate of clock wires take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of release 1.1's tree showed, where the platform gives 0.086 fF/um and 2 ohm; with the platform's values global route read the tree's spread 0.24 ns short, and the ECO still balanced the tree. The ECO now edits an SRAM clock only if it lies outside a window, and hangs at most one branch on a tap net in a round. The clock tree is planned level by level as in release 1.1 (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
+Release 1.2 is **in progress and not signed off**. It adds `STATUS.DAC_CLIP`, a sticky bit that flags a clipped DAC sample, and sets the `ID` revision to 0x02 (`ID` reads 0x4452_0205), as an ECO on release 1.1.1's routed database (specification, release 1.2 by ECO). The ECO is trial run 24, on commit a23c0f0's ECO stages over run 23's base: its `drfm_eco` sign-off passes 29 checks and fails one, two nets over the antenna ratio on Metal4, which stand in `signoff/pending`. Its release run, a `make signoff` from an empty `build/`, has not been made. The figures below are run 24's.
+
+| target | release 1.1.1 (run 23) | release 1.2 trial (run 24) | source |
+|---|---|---|---|
+| setup, slow (aim: 1.1.1 less 20 ps) | +0.166 ns | +0.173 ns | sign-off, `signoff/drfm_eco.toml` |
+| hold, fast (aim: 1.1.1 less 20 ps) | +0.101 ns | +0.100 ns | sign-off |
+| clock group / total at virus (aims 25 / 140 mW) | 20.9 / 131.5 mW | 20.9 / 131.5 mW | sign-off power |
+| register skew, slow / fast (budgets 0.800 / 0.327 ns) | 0.575 / 0.257 ns | 0.580 / 0.259 ns | `scripts/clock_report.tcl` |
+| SRAM clocks inside their windows | 10 of 10 (36 ps slow, 11 ps fast) | 10 of 10 (36 ps slow, 11 ps fast) | the same |
+| static IR drop | 0.149% | 0.149% | sign-off ir |
+| antenna | clean | **2 nets over the ratio** (259 and 229, limit 200) | sign-off antenna |
+| DRC, LVS | clean | clean | sign-off |
+| frozen: cells added, removed, resized, moved | | 92, 25, 0, 0 | sign-off frozen |
+| frozen: nets routed again | | 202: 92 new, 25 removed with swept gates, 85 base nets, all of them nets that the ECO routed | sign-off frozen, `eco/rerouted.py` |
+| scan chains | 656 and 8 x 657 on `clk`, 361 on `cfg_clk` | chains 4 and 5 at 658, the rest unchanged | `scripts/scan_shift.py` |
+| bench runs | 11 of 11 | 12 of 12 (new `test=clip`), gate level on the synthesized and final netlists | sign-off bench and gatesim |
+
+The base stays release 1.1.1: `rtl/`, `tb/`, `constraints/`, `flow/` and `design.json` are unchanged, `make` rebuilds its `15_eco` as run 23 built it, and `eco/base_def.sha256` holds run 23's `15_eco.def` checksum, which the ECO stage checks first. The ECO's RTL and bench change is `eco/clip_flag.patch`; `make eco-clip` applies it to a copy and builds `build/eco/16_clip`, and `make eco-views` writes its hand-off views.
+
+Release 1.1.1, the base of release 1.2, is **signed off**. It is release 1.1 with two corrections to the flow, which close release 1.1's one missed target, an SRAM clock outside its lead window. Global route and the placement estimate of clock wires take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of release 1.1's tree showed, where the platform gives 0.086 fF/um and 2 ohm; with the platform's values global route read the tree's spread 0.24 ns short, and the ECO still balanced the tree. The ECO now edits an SRAM clock only if it lies outside a window, and hangs at most one branch on a tap net in a round. The clock tree is planned level by level as in release 1.1 (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
 
 Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit b07292f, without a stop, and `signoff run --release` on the same build once its views were written. The project's own scripts were run on the same databases beside the recipe, and the recipe ran them again after its sign-off run with the same results; `make` ended with status 0. Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes: the floorplan and clock reports, scan flush, the four-state reset check, BIST with a planted fault, power of three workloads, IR drop, the earliest output changes and the stricter antenna reading. Tag v1.1.1 marks the commit that holds run 23's records; its stage inputs are those of b07292f, which equal those of trial run 22. Release 1.1 is run 21, built from commit 332130c (tag v1.1), and release 1.0 is run 19, built from commit 806bc6a (tag v1.0); both stay buildable from there.
 
@@ -55,6 +74,14 @@ The chip balances its tree against the block's mean register arrival, so a chip 
 
 ### Open, missed or not judged
 
+In release 1.2 (trial run 24):
+- Two nets break the antenna rule on Metal4 after the ECO's routing (ratios 259.4 and 229.4 against 200), both at inputs of new cells. The ECO inserts no diode, because a diode would be a new cell that the edit stage has to place and the splice has to carry; that is the next step. The item stands in `signoff/pending`.
+- Release 1.2's `make signoff` from an empty `build/` has not been run, so neither configuration has a release run yet, and the base's own sign-off was not run again in the trial (its stages equal run 23's).
+- Routing let six held base nets go, one of them the clock leaf `clknet_leaf_269_clk_regs`, because the detailed router could not keep its spacing to them. They count among the 85 base nets that the ECO routed; the clock report and the SRAM windows are unchanged.
+- The clip pulse runs about 500 um unbuffered, under the 600 um at which the edit stage buffers a new register output.
+- The `drfm_eco` mutant draw holds one mutant of the new logic, which the bench catches. Ten hand-made wrong versions of the new RTL, each failing `test=clip`, were run by hand and are not committed. The clip-wins check relies on the parser taking a read in the cycle after a write; the interface leaves that order free.
+- The model sets `DAC_CLIP` again only for clips that it puts out itself; a clip between a clearing write's dispatch and its effect, with clipping stopping right after, would read 1 in the model and may read 0 in the block. No run makes that case.
+
 In release 1.1.1:
 - The ECO's one clock edit is a leaf buffer that its first round sized up for its clock slew, an electrical repair; it made no balancing edit and no SRAM clock edit.
 - The last ECO round lowers setup from +0.250 to +0.166 ns, against the aim that no ECO round worsens setup; setup stays met. The loss lies on one net, `_058232_`, which runs 904 um (842 of them on Metal3 along y = 702 um) from an `sg13g2_a21oi_2` at x = 1,064 um to the input register `u_input_stage.sample_word[6]` at x = 224 um without a buffer. The round gives the register beside it, `sample_word[5]`, a driver-side buffer (its edge was 1.27 ns at 0.200 ns of slack), and that register's net, until then on Metal5, is routed again on Metal3 next to `_058232_` for about 560 um. `_058232_` keeps its route but gains 0.053 pF of coupling (0.218 against 0.165 pF), and its transition at the register grows from 1.08 to 1.42 ns at slow (limit 2.5). Buffering nets of this length at placement, or keeping a repaired net off its neighbours' tracks, would close it; neither was tried. The earlier rounds leave +0.250 ns each (13_eco +0.2505, 14_eco +0.2504 ns, each on its own extraction at slow, run 22's databases). Run 22's record gave +0.185 ns after the second round: that is the last round's reading of 14_eco, which takes every capacitance 2% high.
@@ -94,10 +121,10 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check (`scripts/check_floorplan.tcl`). It ends with a line `ci: N passed, N failed`.
+It runs `signoff run signoff/drfm.toml --only lock,design,bench,coverage,mutants`, the same design and bench checks of release 1.2's patched copy (`signoff/drfm_eco.toml`), the flow from synthesis through detailed placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check (`scripts/check_floorplan.tcl`). It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (three rounds of one recipe, each on its input's extraction) and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, and an SDC for each mode that stands alone), then the whole `signoff run`, the floorplan and clock reports and the project's own scripts (`make own-checks`: scan flush and chain order, four-state reset check, BIST with a planted memory fault on the RTL and the final netlist, power of three workloads by group and IR drop with maps, which need matplotlib and NumPy from `scripts/requirements.txt`, the earliest output changes, and antennas under a stricter reading of the kit's deck). `scripts/clock_power.tcl` breaks the clock group's power down by tree level, leaf and upper nets, delay buffers, gates, SRAM branches and the `cfg_clk` tree, on a routed database or, as a pre-route estimate, on global-route parasitics (`CLOCK_POWER_WIRES=global_routing`). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the scripted ECO (three rounds of one recipe, each on its input's extraction) and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, and an SDC for each mode that stands alone), then the ECO of release 1.2 and its views, with the base's whole `signoff run` beside them, and last the ECO's whole `signoff run`, the floorplan and clock reports and the project's own scripts on the ECO database. The own scripts (`make own-checks` on the base, `make eco-own-checks` on the ECO with the patched copy's bench and `eco/rerouted.py`) are: scan flush and chain order, four-state reset check, BIST with a planted memory fault on the RTL and the final netlist, power of three workloads by group and IR drop with maps, which need matplotlib and NumPy from `scripts/requirements.txt`, the earliest output changes, and antennas under a stricter reading of the kit's deck. `scripts/clock_power.tcl` breaks the clock group's power down by tree level, leaf and upper nets, delay buffers, gates, SRAM branches and the `cfg_clk` tree, on a routed database or, as a pre-route estimate, on global-route parasitics (`CLOCK_POWER_WIRES=global_routing`). The stages can also be run one by one (`make synth`, `place`, `cts`, `route`, `final`, `eco`, `views`). Each stage writes its database under `build/flow` and runs again only when the content of one of its inputs changed.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off, version 1.6d), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with OpenROAD-flow-scripts' IHP platform files in `$FLOW_HOME`. Only what `signoff` passes is signed off.
+The project needs the machine's `signoff` command, `patch` (the sign-off, version 1.6d), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with OpenROAD-flow-scripts' IHP platform files in `$FLOW_HOME`. Only what `signoff` passes is signed off.
