@@ -137,9 +137,9 @@ eco-base: eco
 # Cones, edit and placement, routing of the changed nets alone, then fill and the final database
 eco-clip: eco-base eco-synth
 	$(call stage,16_cones,$(FLOW_OUT)/01_synth.v $(ECO_OUT)/01_synth.v eco/cones.py,$(ECO_OUT)/edits.tcl,python3 eco/cones.py $(FLOW_OUT)/01_synth.v $(ECO_OUT)/01_synth.v $(ECO_OUT)/edits.tcl --liberty $(SLOW_LIB),$(ECO_OUT))
-	$(call stage,16_edit,$(FLOW_OUT)/15_eco.def $(ECO_OUT)/edits.tcl eco/edit.tcl,$(ECO_OUT)/edit.def,env $(ECO_ENV) $(OPENROAD) eco/edit.tcl,$(ECO_OUT))
-	$(call stage,16_route,$(ECO_OUT)/edit.def $(ECO_OUT)/eco_nets.txt eco/route.sh eco/route.tcl flow/settings.tcl,$(ECO_OUT)/routed.def,env $(ECO_ENV) sh eco/route.sh,$(ECO_OUT))
-	$(call stage,16_splice,$(ECO_OUT)/edit.def $(ECO_OUT)/routed.def $(ECO_OUT)/routed_nets.txt eco/splice.py,$(ECO_OUT)/spliced.def,python3 eco/splice.py $(ECO_OUT)/edit.def $(ECO_OUT)/routed.def $(ECO_OUT)/routed_nets.txt $(ECO_OUT)/spliced.def,$(ECO_OUT))
+	$(call stage,16_edit,$(FLOW_OUT)/15_eco.def $(ECO_OUT)/edits.tcl eco/edit.tcl eco/legalize.tcl,$(ECO_OUT)/edit.def,env $(ECO_ENV) $(OPENROAD) eco/edit.tcl,$(ECO_OUT))
+	$(call stage,16_route,$(ECO_OUT)/edit.def $(ECO_OUT)/eco_nets.txt eco/route.sh eco/route.tcl eco/diodes.tcl eco/legalize.tcl flow/settings.tcl,$(ECO_OUT)/routed.def,env $(ECO_ENV) sh eco/route.sh,$(ECO_OUT))
+	$(call stage,16_splice,$(ECO_OUT)/placed.def $(ECO_OUT)/routed.def $(ECO_OUT)/routed_nets.txt eco/splice.py,$(ECO_OUT)/spliced.def,python3 eco/splice.py $(ECO_OUT)/placed.def $(ECO_OUT)/routed.def $(ECO_OUT)/routed_nets.txt $(ECO_OUT)/spliced.def,$(ECO_OUT))
 	$(call stage,$(ECO_STAGE),$(ECO_OUT)/spliced.def $(COMMON) eco/finish.tcl,$(ECO_OUT)/$(ECO_STAGE).odb,env $(ECO_ENV) FLOW_OUT=$(ECO_OUT) $(OPENROAD) eco/finish.tcl,$(ECO_OUT))
 	$(call stage,16_gds,$(ECO_OUT)/$(ECO_STAGE).def $(STREAM),$(ECO_OUT)/$(ECO_STAGE).gds,sh $(STREAM) $(ECO_OUT)/$(ECO_STAGE).def $(ECO_OUT)/$(ECO_STAGE).gds,$(ECO_OUT))
 	$(call stage,16_picture,$(ECO_OUT)/$(ECO_STAGE).gds flow/layout_picture.py,$(ECO_OUT)/reports/layout.png,$(PICTURE) -rd gds=$(ECO_OUT)/$(ECO_STAGE).gds -rd png=$(ECO_OUT)/reports/layout.png,$(ECO_OUT))

@@ -25,8 +25,9 @@ foreach macro $sram_masters {
     read_liberty $lib
 }
 
-# The session reads the DEF, since reading the signed-off .odb in a session like this one crashed
-read_def $eco_dir/edit.def
+# The session reads the DEF, since reading the signed-off .odb in a session like this one crashed:
+# the edit stage's placement, with the antenna diodes of earlier sessions (eco/route.sh)
+read_def $eco_dir/placed.def
 set block [ord::get_db_block]
 read_sdc $flow_sdc
 
@@ -184,8 +185,35 @@ puts "ECO: routed $routed of [dict size $changed] listed nets, $violations viola
 if {$violations} { error "ECO: detailed route left $violations violations, see $drc_report" }
 if {[llength $unrouted]} { error "ECO: unrouted nets: [join $unrouted {, }]" }
 
-# The held nets are special here, so the antenna check covers the changed nets alone
-check_antennas -report_file $eco_dir/reports/route_antenna.txt
+# The held nets are special here, so the antenna check covers the changed nets alone. Each pin
+# that it flags gets a diode beside it (eco/diodes.tcl) and eco/route.sh starts the session again:
+# in run 24 two long ECO nets broke the Metal4 ratio at a new gate's input (259 and 229, at most
+# 200). A pin that breaks it with two diodes stops the stage.
+set antenna_report $eco_dir/reports/route_antenna.txt
+if {[check_antennas -report_file $antenna_report]} {
+    set flagged {}
+    set pin ""
+    foreach line [split [exec cat $antenna_report] \n] {
+        if {[regexp {^Net: (\S+)} $line]} { set pin ""; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {$pin eq "" || ![string match *VIOLATED* $line]} continue
+        if {[lsearch -exact $flagged $pin] < 0} { lappend flagged $pin }
+        set pin ""
+    }
+    if {![llength $flagged]} { error "ECO: check_antennas counted violations that $antenna_report does not name" }
+    set listed {}
+    if {[file exists $eco_dir/antenna_pins.txt]} {
+        set listed [split [string trim [exec cat $eco_dir/antenna_pins.txt]] \n]
+    }
+    set listing [open $eco_dir/antenna_pins.txt a]
+    foreach pin $flagged {
+        if {[llength [lsearch -all -exact $listed $pin]] >= 2} { error "ECO: $pin breaks the antenna rule with two diodes" }
+        puts $listing $pin
+    }
+    close $listing
+    puts "ECO: [llength $flagged] pins over the antenna ratio: [join $flagged {, }]"
+    exit 4
+}
 write_def $eco_dir/routed.def
 
 # The nets whose wiring the splice takes from here

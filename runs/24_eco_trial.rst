@@ -120,7 +120,9 @@ Own scripts on ``16_clip``
 - Scan flush: 22 of 22, chains 4 and 5 at 658 flip-flops and equal to the ECO's own chain report.
 - Four-state reset 6 of 6; BIST with a planted fault 4 of 4 on the patched RTL and 5 of 5 on ``16_clip``.
 - Power on the final netlist's own workloads: virus 135.18, chirp workload 127.82, BIST 59.63 mW (clock 21.40 / 20.09 / 12.74 mW), so the virus draws the most; run 23 gave 135.13, 127.80 and 59.61 mW.
-- OWN_IR_LINE
+- Not finished: IR drop at 1.25 times virus power, the output timing and the strict antenna deck were
+  still running on ``16_clip`` when the machine stopped, and their results were lost with the build
+  folder. Run 25, the next trial, runs them.
 - The floorplan check was run on the ECO database first and failed on its chain trace, which follows
   only the placed design's direct chains (the routed design has hold buffers in them). It checks the
   placed base, as in every release (``08_detail_place``: 11 of 11).
