@@ -182,25 +182,25 @@ The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed
      - The new ``ID`` and ``STATUS`` bits change the next state of the parser's read-value bits 8 and 9. Their cones are copied from the new synthesis, so the base gates that drove them lose every load and are swept, and the ``frozen`` check's placement item counts each as a removed start cell. Leaf nets named under ``except`` match no instance and fail as unmatched.
      - medium
      - ``except`` names the added flip-flops and the swept cells, as the check prints them, with a reason, and no nets.
-     - Run 24 (trial): ``frozen`` passes 7 of 7 items with 2 added registers and 25 swept gates under ``except`` and no unmatched name; cells added 92, removed 25, resized 0, moved 0
+     - Run 24 (trial): ``frozen`` passes 7 of 7 items with 2 added registers and 25 swept gates under ``except`` and no unmatched name; cells added 92, removed 25, resized 0, moved 0. Run 25 (trial from an empty build): the same, with the three antenna diodes not counted
    * - R21
      - ``runs/signoff.csv`` held rows for ``drfm`` only, so the first ``drfm_eco`` run's ``record`` check could not run. No routed DEF is committed, so a clean clone has no release 1.1.1 DEF to compare the rebuilt base with.
      - medium
      - The ``drfm_eco`` row is recorded on a trial build whose stage inputs equal the release commit's and committed before the release run. The checksum of run 23's ``15_eco.def`` is committed (``eco/base_def.sha256``), and the ECO stage stops when the rebuilt DEF differs.
-     - Run 24 (trial): ``build/flow/15_eco.def: OK`` in the ECO stage's log; its ``--record`` run wrote the 19 ``drfm_eco`` figures to ``runs/signoff.csv``, committed before any release run. The release run's ``record`` check is still to come
+     - Run 24 (trial): ``build/flow/15_eco.def: OK`` in the ECO stage's log; its ``--record`` run wrote the 19 ``drfm_eco`` figures to ``runs/signoff.csv``, committed before any release run. Run 25 (trial from an empty build on 97193af, the ECO stages with antenna diodes): ``build/flow/15_eco.def: OK``, and its ``--record`` run renewed the 19 rows. The release run's ``record`` check is still to come
    * - R22
      - Leaves hold up to eight registers, the kit's fanout limit, so a new flip-flop on the nearest leaf can give fanout 9, and the same for its ``scan_en`` net. The register file lies near channel 0's gated cluster, so the nearest leaf can be behind a channel's clock gate, and the sticky bit then gets no clock while that channel is off or BIST runs.
      - high
      - The nearest leaf of the ungated tree with at most seven sinks, and a ``scan_en`` net with at most seven loads.
-     - Run 24: the new registers joined leaves of 6 and 1 sinks and scan enable nets of 4 and 6 loads; sign-off's ``electrical`` check passes 19 of 19. ``test=clip`` clips with channels 3 and 4 while channel 0 is off, on the RTL and in gate simulation of the final netlist (``gatesim`` 24 of 24)
+     - Run 24: the new registers joined leaves of 6 and 1 sinks and scan enable nets of 4 and 6 loads; sign-off's ``electrical`` check passes 19 of 19. ``test=clip`` clips with channels 3 and 4 while channel 0 is off, on the RTL and in gate simulation of the final netlist (``gatesim`` 24 of 24). Run 25: the same leaves and loads, ``electrical`` 19 of 19 and ``gatesim`` 24 of 24
    * - R23
      - The detailed router moves neighbours and clock trunks of the nets it routes (release 1.1.1's last ECO round lost 84 ps of setup on one rerouted neighbour), and the SRAM clocks stand 36 ps (slow) and 11 ps (fast) inside their windows. A fixed placement holds none of that against a 20 ps floor.
      - high
      - The base wiring is held as special wiring in a scratch session from the DEF, only the changed nets are routed, and their wiring is spliced back. The aim is that no base net is routed again beyond those the change touches.
-     - Run 24: 84,941 nets held; 85 base nets routed again, all among the 87 that the ECO routed (``eco/rerouted.py``); ``frozen`` counts 202 nets with the 92 new and 25 removed ones. Setup +0.173 and hold +0.100 ns against the floors of +0.146 and +0.081; own clock report 0.580 / 0.259 ns, SRAM edges 36 ps (slow) and 11 ps (fast) as in release 1.1.1
+     - Run 24: 84,941 nets held; 85 base nets routed again, all among the 87 that the ECO routed (``eco/rerouted.py``); ``frozen`` counts 202 nets with the 92 new and 25 removed ones. Setup +0.173 and hold +0.100 ns against the floors of +0.146 and +0.081; own clock report 0.580 / 0.259 ns, SRAM edges 36 ps (slow) and 11 ps (fast) as in release 1.1.1. Run 25: the same figures with three antenna diodes on two ECO nets; ``eco/rerouted.py`` passes with 85 base nets
    * - R24
      - Two chains grow by one flip-flop, and the scan script compares the traced lengths with the chain report beside the database, which would still give the old lengths if the ECO database lay in the base's folder. The integration notes' chain table would then be wrong for the tester.
      - medium
      - The ECO writes its own chain report beside its database in ``build/eco``, and the integration notes give the new lengths.
-     - Run 24: ``build/eco/reports/scan_chains.txt`` gives chains 4 and 5 at 658; the scan flush script on ``16_clip`` passes 22 of 22 and compares the lengths with that report
+     - Run 24: ``build/eco/reports/scan_chains.txt`` gives chains 4 and 5 at 658; the scan flush script on ``16_clip`` passes 22 of 22 and compares the lengths with that report. Run 25: the same, 22 of 22
 

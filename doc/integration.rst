@@ -3,7 +3,7 @@ Chemnitz-DRFM integration notes
 
 Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 23 (``15_eco``), the build of release 1.1.1, and from the views written from it.
 
-Release 1.2 changes the block's function in one place: ``STATUS`` bit 9, ``DAC_CLIP``, flags a clipped DAC sample, and ``ID`` bits 15:8, the revision, read 0x02, so ``ID`` reads 0x4452_0205 (0x4452_0105 in releases 1.0 to 1.1.1). The interface description gives the bit's rows. Ports, pins, outline, clocks, constraints and modes are those of release 1.1.1, and the clock tree is release 1.1.1's: in trial run 24 the mean ``clk`` arrival with a ``sg13g2_buf_4`` at the pin is 2.487, 1.540 and 1.016 ns at slow, typical and fast, within 1 ps of release 1.1.1's, so the insertion delays below stand. Release 1.2 is not signed off yet, and the figures on this page are release 1.1.1's unless a release 1.2 figure is named.
+Release 1.2 changes the block's function in one place: ``STATUS`` bit 9, ``DAC_CLIP``, flags a clipped DAC sample, and ``ID`` bits 15:8, the revision, read 0x02, so ``ID`` reads 0x4452_0205 (0x4452_0105 in releases 1.0 to 1.1.1). The interface description gives the bit's rows. Ports, pins, outline, clocks, constraints and modes are those of release 1.1.1, and the clock tree is release 1.1.1's: in trial runs 24 and 25 the mean ``clk`` arrival with a ``sg13g2_buf_4`` at the pin is 2.487, 1.540 and 1.016 ns at slow, typical and fast, within 1 ps of release 1.1.1's, so the insertion delays below stand. Release 1.2 is not signed off yet, and the figures on this page are release 1.1.1's unless a release 1.2 figure is named.
 
 Outline and layers
 ------------------
@@ -219,7 +219,7 @@ Requests and responses are 32-bit words on ``cfg_clk`` with the usual valid/read
 Test
 ----
 
-Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. ``scan_mode`` high also hands the resets from the synchronizers to the reset ports, so the tester controls them. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. The chain lengths are those that the scan flush test traced in release 1.1.1's ``15_eco`` and in release 1.2's ``16_clip`` (trial run 24), where the two new registers lengthen chains 4 and 5.
+Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. ``scan_mode`` high also hands the resets from the synchronizers to the reset ports, so the tester controls them. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. The chain lengths are those that the scan flush test traced in release 1.1.1's ``15_eco`` and in release 1.2's ``16_clip`` (trial runs 24 and 25), where the two new registers lengthen chains 4 and 5.
 
 .. list-table::
    :header-rows: 1

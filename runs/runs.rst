@@ -258,7 +258,19 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0
      - 53.2%
+   * - `25 <25_eco_trial.rst>`_
+     - release 1.2 trial from an empty build on 97193af: base rebuilt (checksum matched), ECO with
+       antenna diodes (3, placed beside the pins that the route's own check flagged); ``drfm_eco``
+       sign-off 29 passed, antenna failed only on run 24's stale pending row and passes with it
+       removed; record written
+     - sign-off (16_clip)
+     - +0.173
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 53.2%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Run 24 is release 1.2's ECO on run 23's database, with the patched RTL in its own copy.
+committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Runs 24 and 25 are release 1.2's ECO on run 23's database (rebuilt from empty in run 25), with the patched RTL in its own copy.

@@ -6,9 +6,9 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.2 is **in progress and not signed off**. It adds `STATUS.DAC_CLIP`, a sticky bit that flags a clipped DAC sample, and sets the `ID` revision to 0x02 (`ID` reads 0x4452_0205), as an ECO on release 1.1.1's routed database (specification, release 1.2 by ECO). The ECO is trial run 24, on commit a23c0f0's ECO stages over run 23's base: its `drfm_eco` sign-off passes 29 checks and fails one, two nets over the antenna ratio on Metal4, which stand in `signoff/pending`. Its release run, a `make signoff` from an empty `build/`, has not been made. The figures below are run 24's.
+Release 1.2 is **in progress and not signed off**. It adds `STATUS.DAC_CLIP`, a sticky bit that flags a clipped DAC sample, and sets the `ID` revision to 0x02 (`ID` reads 0x4452_0205), as an ECO on release 1.1.1's routed database (specification, release 1.2 by ECO). Its latest trial is run 25: a build from an empty `build/` on commit 97193af, whose rebuilt base matched release 1.1.1's checksum. Its ECO routing now puts an antenna diode beside each pin that its own antenna check flags (three diodes), which closes run 24's antenna miss. Its `drfm_eco` sign-off run passed 29 checks and failed the antenna check only because run 24's pending row was still listed with nothing failing under it; with the row removed, the antenna check alone passes on the same build. No whole sign-off run of the trial has ended SIGNOFF PASS, and the release run, a `make signoff` from an empty `build/` on the release commit, has not been made. The figures below are run 25's, from commit 97193af.
 
-| target | release 1.1.1 (run 23) | release 1.2 trial (run 24) | source |
+| target | release 1.1.1 (run 23) | release 1.2 trial (run 25) | source |
 |---|---|---|---|
 | setup, slow (aim: 1.1.1 less 20 ps) | +0.166 ns | +0.173 ns | sign-off, `signoff/drfm_eco.toml` |
 | hold, fast (aim: 1.1.1 less 20 ps) | +0.101 ns | +0.100 ns | sign-off |
@@ -16,9 +16,9 @@ Release 1.2 is **in progress and not signed off**. It adds `STATUS.DAC_CLIP`, a 
 | register skew, slow / fast (budgets 0.800 / 0.327 ns) | 0.575 / 0.257 ns | 0.580 / 0.259 ns | `scripts/clock_report.tcl` |
 | SRAM clocks inside their windows | 10 of 10 (36 ps slow, 11 ps fast) | 10 of 10 (36 ps slow, 11 ps fast) | the same |
 | static IR drop | 0.149% | 0.149% | sign-off ir |
-| antenna | clean | **2 nets over the ratio** (259 and 229, limit 200) | sign-off antenna |
+| antenna | clean | clean, with 3 diodes that the ECO added (run 24: 2 nets over the ratio) | sign-off antenna (`--only`, after the pending row was removed) |
 | DRC, LVS | clean | clean | sign-off |
-| frozen: cells added, removed, resized, moved | | 92, 25, 0, 0 | sign-off frozen |
+| frozen: cells added, removed, resized, moved | | 92, 25, 0, 0 (the 3 diodes are not counted) | sign-off frozen |
 | frozen: nets routed again | | 202: 92 new, 25 removed with swept gates, 85 base nets, all of them nets that the ECO routed | sign-off frozen, `eco/rerouted.py` |
 | scan chains | 656 and 8 x 657 on `clk`, 361 on `cfg_clk` | chains 4 and 5 at 658, the rest unchanged | `scripts/scan_shift.py` |
 | bench runs | 11 of 11 | 12 of 12 (new `test=clip`), gate level on the synthesized and final netlists | sign-off bench and gatesim |
@@ -74,9 +74,9 @@ The chip balances its tree against the block's mean register arrival, so a chip 
 
 ### Open, missed or not judged
 
-In release 1.2 (trial run 24):
-- Two nets break the antenna rule on Metal4 after the ECO's routing (ratios 259.4 and 229.4 against 200), both at inputs of new cells. The ECO inserts no diode, because a diode would be a new cell that the edit stage has to place and the splice has to carry; that is the next step. The item stands in `signoff/pending`.
-- Release 1.2's `make signoff` from an empty `build/` has not been run, so neither configuration has a release run yet, and the base's own sign-off was not run again in the trial (its stages equal run 23's).
+In release 1.2 (trial run 25):
+- Release 1.2's `make signoff` from an empty `build/` has not been run, so neither configuration has a release run yet. In trial run 25 no whole `drfm_eco` sign-off run ended SIGNOFF PASS (the antenna check passed alone once the stale pending row was removed), and the base's own `drfm` sign-off and the floorplan check were not run (the base's stages equal run 23's).
+- The route stage's antenna check runs in the scratch session, where every held net is special wiring; it flagged one pin more than sign-off did in run 24 (`eco_cell_30/A`, on the same net as `eco_cell_13/B`). With the diodes, the final database's own check and sign-off's find no violation. The frozen check does not count the diodes among the added cells.
 - Routing let six held base nets go, one of them the clock leaf `clknet_leaf_269_clk_regs`, because the detailed router could not keep its spacing to them. They count among the 85 base nets that the ECO routed; the clock report and the SRAM windows are unchanged.
 - The clip pulse runs about 500 um unbuffered, under the 600 um at which the edit stage buffers a new register output.
 - The `drfm_eco` mutant draw holds one mutant of the new logic, which the bench catches. Ten hand-made wrong versions of the new RTL, each failing `test=clip`, were run by hand and are not committed. The clip-wins check relies on the parser taking a read in the cycle after a write; the interface leaves that order free.
