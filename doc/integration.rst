@@ -85,7 +85,7 @@ The LEF carries no antenna areas for the pins (the abstract writer writes none),
 Clocks
 ------
 
-Both clock trees are inside the block. The chip drives ``clk`` at 120 MHz and ``cfg_clk`` at 60 MHz, asynchronous to each other, and both at 25 MHz in scan shift. The setup uncertainty that the block allows for jitter and skew outside it is 0.25 ns on ``clk`` and 0.5 ns on ``cfg_clk``, and the hold uncertainty 0.05 ns on both.
+Both clock trees are inside the block. The chip drives ``clk`` at 120 MHz and ``cfg_clk`` at 60 MHz, asynchronous to each other, and both at 25 MHz in scan shift. The setup uncertainty that the block allows for jitter and skew outside it is 0.25 ns on ``clk`` and 0.5 ns on ``cfg_clk``, and the hold uncertainty 0.05 ns on both. ``cfg_clk`` may stop outside a reset. The request word taken at the last edge before it stops then waits until the clock runs again, and so does every response.
 
 The port budgets count from the mean clock arrival at the block's registers, so that is the insertion delay that the chip's tree must balance: the chip's own sinks that exchange data with the block should see their clock edge at the time the block's registers do. The table gives the mean register arrival from the clock pin, midway between the early and late arrival, on the extraction of ``15_eco``. It is measured with an ideal edge at the pin; with a ``sg13g2_buf_4`` driving the pin, as sign-off times the block, the mean arrival includes that buffer and rises to the second figure. The Liberty views carry the minimum and maximum clock tree path, where the minimum belongs to the SRAM clock pins, which are clocked about 0.3 to 0.6 ns ahead of the registers.
 
@@ -186,7 +186,7 @@ The resets are asynchronous and bounded by one core period from the pin (8.333 n
 Resets
 ------
 
-Each domain has its own active-low reset port, ``rst_n`` for the core and ``cfg_rst_n`` for configuration, and each port is synchronized into both clock domains. A reset takes hold at the second rising edge of a domain's clock after the port falls and is released at the fourth edge after it rises. Any pulse that reaches the synchronizer is stretched to at least two cycles, but both clocks must run for a reset to complete, because the ``clk`` side of the crossing FIFOs leaves reset only after it has seen the ``cfg_clk`` side enter and leave it.
+Each domain has its own active-low reset port, ``rst_n`` for the core and ``cfg_rst_n`` for configuration, and each port is synchronized into both clock domains. A reset takes hold at the second rising edge of a domain's clock after the port falls and is released at the fourth edge after it rises (the synchronized reset changes at that edge, and registers act on it from the next one). Any pulse that reaches the synchronizer is stretched to at least two cycles, but both clocks must run for a reset to complete, because the ``clk`` side of the crossing FIFOs leaves reset only after it has seen the ``cfg_clk`` side enter and leave it.
 
 At power-up the chip should:
 
@@ -214,7 +214,7 @@ While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low.
 Configuration stream
 --------------------
 
-Requests and responses are 32-bit words on ``cfg_clk`` with the usual valid/ready rule: a word moves at a rising edge at which valid and ready are both high, and the sender holds a word and its valid until it moves. ``cfg_in_ready`` is a register that depends on the block's state alone, never on ``cfg_in_valid`` in the same cycle. Request words cross to ``clk`` through an 8-word FIFO, and ready falls while the FIFO and the words on their way to it would fill it, so the host can send one word per ``cfg_clk`` cycle as long as ready stays high. Responses wait for ``cfg_out_ready``. When the 8-word response FIFO is full, the parser stops, the request FIFO fills and ``cfg_in_ready`` falls, so no word is lost or reordered. The packets, registers and the outcome of every collision are given in the interface description (Chemnitz-DRFM interface, all sections).
+Requests and responses are 32-bit words on ``cfg_clk`` with the usual valid/ready rule: a word moves at a rising edge at which valid and ready are both high, and the sender holds a word and its valid until it moves. ``cfg_in_ready`` is a register that depends on the block's state alone, never on ``cfg_in_valid`` in the same cycle. Request words cross to ``clk`` through an 8-word FIFO, and ready falls while the FIFO and the words on their way to it would fill it. With responses taken as they come, ``cfg_in_ready`` stays high for register writes and table loads sent at one word per ``cfg_clk`` cycle, except while a table access waits for BIST or for chirp starts in consecutive cycles. Responses wait for ``cfg_out_ready``. The response FIFO holds eight words and its output register one more. The parser stops at the first response word that does not fit, and every packet behind it waits, so the request FIFO fills and ``cfg_in_ready`` falls. No word is lost or reordered. The packets, registers and the outcome of every collision are given in the interface description (Chemnitz-DRFM interface, all sections).
 
 Test
 ----
@@ -245,7 +245,7 @@ Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock 
      - 361
      - 361
 
-The SRAMs are tested by the block's own BIST over the configuration stream: write ``BIST_CTRL.START``, poll ``BIST_STATUS`` until ``DONE`` is set (about 7,700 ``clk`` cycles, 64 us), then read the fail bits. BIST clears ``CTRL.RUN`` and leaves every table entry at zero, so the tables must be loaded again afterwards.
+The SRAMs are tested by the block's own BIST over the configuration stream: write ``BIST_CTRL.START``, poll ``BIST_STATUS`` until ``DONE`` is set, then read the fail bits. A run takes 7,700 ``clk`` cycles (64 us), and ``DONE`` first reads 1 in the 7,700th cycle after the cycle in which the parser carries out the start. BIST clears ``CTRL.RUN`` and leaves every table entry at zero, so the tables must be loaded again afterwards.
 
 Sign-off and estimates
 ----------------------

@@ -256,13 +256,13 @@ Addresses are word addresses (field B[7:0]). Unused bits read as 0 and are ignor
      - 7:0
      - read
      - 0
-     - entry that the next commit uses; 0 while ``FRAME_RESTART`` is pending
+     - entry that the next entry read uses; 0 while ``FRAME_RESTART`` is pending
    * - 0x05
      - ``CHANNEL_STATE``
      - 4:0 on, 12:8 muted
      - read
      - 0
-     - bit n for channel n, as committed; all 0 while BIST runs
+     - bit n for channel n, all 0 while BIST runs. On is the on bit as committed, and muted is 1 while the channel's mute runs (slots t_c to t_c + d - 1, seen by reads taken in cycles t_c + 6 to t_c + d + 5)
    * - 0x08
      - ``DC_I``
      - 11:0
@@ -319,7 +319,7 @@ Only the parser writes registers and requests table accesses, one packet at a ti
    * - requests
      - outcome
    * - table write (from a table load) and the entry read for a chirp start, on one single-port table in one cycle
-     - the entry read goes first, and the write is granted in the next cycle without an entry read. A chirp start that stood at the ADC port in cycle t reads its entry in cycle t + 3, so it gets the new entry if the write was granted before that cycle and the old one otherwise. The last word of a load reaches the table about ten ``clk`` cycles after it is taken at the port (input register, FIFO synchronizers, parser), so seen from the host the order is free near a chirp start. Every channel named in the packet sees the same, because the packet writes all of them in one cycle
+     - the entry read goes first, and the write is granted in the next cycle without an entry read. A chirp start that stood at the ADC port in cycle t reads its entry in cycle t + 3, so it gets the new entry if the write was granted before that cycle and the old one otherwise. The commit follows at the end of cycle t + 5, and reads taken from cycle t + 6 show it in ``CHANNEL_STATE``. With nothing waiting ahead of it, the last word of a load passes the input register, the request FIFO with its pointer synchronizer, the parser and the grant, and is written into the table 6 to 7 ``clk`` cycles after the ``cfg_clk`` edge that takes it at the port, depending on the phase of the two clocks. Seen from the host the order is therefore free near a chirp start. Every channel named in the packet sees the same, because the packet writes all of them in one cycle
    * - table loads for one chirp's entries sent as several packets
      - each packet is atomic, but a chirp may fall between two packets and see some channels new and others old. Send all channels of a scene in one packet
    * - table read and the entry read
@@ -353,4 +353,4 @@ Only the parser writes registers and requests table accesses, one packet at a ti
    * - first word after a reset ends
      - taken as a header, or as the next word of an interrupted packet that the framing is dropping
    * - ``cfg_out_ready`` low (response back-pressure)
-     - responses wait in order. When the response FIFO is full the parser stops, the request FIFO fills and ``cfg_in_ready`` falls. No word is lost or reordered
+     - responses wait in order. The response FIFO holds eight words and its output register one more. The parser stops at the first response word that does not fit, and every packet behind it waits, so the request FIFO fills and ``cfg_in_ready`` falls. No word is lost or reordered

@@ -21,7 +21,7 @@ Clocks, resets and modes
      - 16.667 ns (60 MHz), asynchronous to ``clk``
      - configuration stream ports, packet framing, the ``cfg_clk`` side of both crossing FIFOs
 
-Each domain has its own active-low reset port (``rst_n`` for the core, ``cfg_rst_n`` for configuration). Each reset port has a synchronizer in both domains: two flip-flops that assert asynchronously and release synchronously, followed by two ordinary flip-flops. Only the output of the last flip-flop is used, so a reset asserts and releases synchronously in every domain and all logic of a domain sees it at the same edge. A reset takes hold at the second rising edge of a domain's clock after the port falls, and is released at the fourth rising edge after the port rises. A pulse of any width that reaches the synchronizer is stretched to at least two cycles. In scan test (``scan_mode`` high) the synchronizer outputs are replaced by the reset ports themselves, so that the tester controls reset.
+Each domain has its own active-low reset port (``rst_n`` for the core, ``cfg_rst_n`` for configuration). Each reset port has a synchronizer in both domains: two flip-flops that assert asynchronously and release synchronously, followed by two ordinary flip-flops. Only the output of the last flip-flop is used, so a reset asserts and releases synchronously in every domain and all logic of a domain sees it at the same edge. A reset takes hold at the second rising edge of a domain's clock after the port falls, and is released at the fourth rising edge after the port rises (the synchronized reset changes at that edge, and registers act on it from the next one). A pulse of any width that reaches the synchronizer is stretched to at least two cycles. In scan test (``scan_mode`` high) the synchronizer outputs are replaced by the reset ports themselves, so that the tester controls reset.
 
 Every other flip-flop has a synchronous reset, or none where it is pure datapath whose value is masked by control that does reset.
 
@@ -95,7 +95,7 @@ Input correction
 
 ``dc_i`` and ``dc_q`` are 12-bit signed. ``gain_i``, ``gain_q`` and ``phase`` are 16-bit signed with 14 fraction bits, so 16384 is 1.0. At the reset values (offsets 0, gains 16384, phase 0) the stage multiplies by four, which widens a 12-bit sample to 14 bits. For example ``adc_i`` = -2048 gives ``i14`` = -8192.
 
-The host writes the five coefficients into staging registers, which it can read back, and then writes ``CTRL.CORR_APPLY``. The whole set is applied at the next chirp start: that chirp-start sample and every later one are corrected with the new set, every earlier one with the old set. No sample is ever corrected with a mixture. A write to a staging register while an apply is pending is included if it reaches the register before the chirp start is seen (the order is free). ``CTRL.CORR_APPLY`` reads 1 while the apply is pending.
+The host writes the five coefficients into staging registers, which it can read back, and then writes ``CTRL.CORR_APPLY``. The whole set is applied at the next chirp start: that chirp-start sample and every later one are corrected with the new set, every earlier one with the old set. No sample is ever corrected with a mixture. The chirp start at the ADC port in cycle ``t`` is seen in cycle ``t + 1``, when it stands in stage 1, so a staging write carried out by cycle ``t`` is included, and an apply carried out by cycle ``t - 1`` takes effect. Staging writes may come before or after the apply. ``CTRL.CORR_APPLY`` reads 1 while the apply is pending.
 
 Delay line
 ~~~~~~~~~~
@@ -199,7 +199,7 @@ Each channel's table is a single-port 256 x 64 SRAM. Word 0 of an entry is bits 
      - 0: delay mode; 1: offset mode, coarse delay taken as 0
    * - 11
      - reserved
-     - ignored
+     - stored and read back, no effect
    * - 23:12
      - gain
      - unsigned, 2048 = 1.0
@@ -223,9 +223,9 @@ When a commit turns a channel on, or changes its effective coarse delay or its m
 BIST
 ----
 
-Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the fifth cycle after the start is carried out. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step. A chirp start whose entry read had already begun still steps the index, with its on bit forced off.
+Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the fifth cycle after the start is carried out. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step. A chirp start whose entry read had already begun still steps the index, with its on bit forced off, and its commit loads zero offset and Doppler increments, as a commit with ``RUN`` clear does.
 
-The test is March C- with solid backgrounds (all-zero and all-one words): write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. It runs on all five delay lines in parallel first, writing through port A and reading through port B, and then on all five tables. The delay lines are marched first so that BIST draws less power than the power virus (the tables' reads are the larger share). Each SRAM has a collar that compares its read data in its own read-capture register and keeps a sticky fail bit. A run takes about 7,700 cycles (64 us). At the end ``BIST_STATUS.DONE`` is set with a fail bit per memory, and every memory holds zeros, so every table entry reads as channel off.
+The test is March C- with solid backgrounds (all-zero and all-one words): write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. It runs on all five delay lines in parallel first, writing through port A and reading through port B, and then on all five tables. The delay lines are marched first so that BIST draws less power than the power virus (the tables' reads are the larger share). Each SRAM has a collar that compares its read data in its own read-capture register and keeps a sticky fail bit. A run takes 7,700 ``clk`` cycles (64 us). ``BIST_STATUS.DONE`` first reads 1, with a fail bit per memory, in the 7,700th cycle after the cycle in which the start is carried out, and every memory then holds zeros, so every table entry reads as channel off.
 
 Table and delay-line accesses from the host wait while BIST runs, and are carried out after it ends.
 
