@@ -112,20 +112,21 @@ views: eco
 clock-report: eco
 	CLOCK_REPORT_DATABASE=$(FLOW_OUT)/15_eco.odb openroad -exit -no_init scripts/clock_report.tcl
 
-# Release 1.2, the clip flag, as an ECO on release 1.1.1's 15_eco. The base stages above stay as
-# they are; the ECO works in a folder of its own, and its database is the released design.
+# Release 1.2 as an ECO on release 1.1.1's 15_eco: the clip flag, then the configuration reset's
+# ready and the lanes' RUN. The base stages above stay as they are; the ECO works in a folder of
+# its own, and its database is the released design.
 ECO_OUT := build/eco
 ECO_SOURCE := $(ECO_OUT)/source
-ECO_PATCH := eco/clip_flag.patch
+ECO_PATCH := eco/clip_flag.patch eco/config_path.patch
 ECO_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
-ECO_STAGE := 16_clip
+ECO_STAGE := 16_release
 ECO_ENV := ECO_OUT=$(ECO_OUT) ECO_BASE=$(FLOW_OUT)/15_eco.odb
 SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-.PHONY: eco-source eco-synth eco-base eco-clip eco-views
+.PHONY: eco-source eco-synth eco-base eco-release eco-views
 
 # Patched copy of the sources, and its synthesis by the base's script
 eco-source:
-	$(call stage,eco_source,design.json $(DESIGN_FILES) tb/drfm_model.sv tb/drfm_tb.sv $(ECO_PATCH) eco/source.sh,$(ECO_SOURCE)/design.json,sh eco/source.sh $(ECO_PATCH) $(ECO_SOURCE),$(ECO_OUT))
+	$(call stage,eco_source,design.json $(DESIGN_FILES) tb/drfm_model.sv tb/drfm_tb.sv $(ECO_PATCH) eco/source.sh,$(ECO_SOURCE)/design.json,sh eco/source.sh $(ECO_SOURCE) $(ECO_PATCH),$(ECO_OUT))
 
 eco-synth: eco-source
 	$(call stage,eco_synth,$(ECO_SOURCE)/design.json $(ECO_FILES) flow/synth.tcl flow/abc.script,$(ECO_OUT)/01_synth.v,env FLOW_OUT=$(ECO_OUT) DESIGN_FILES="$(ECO_FILES)" yosys -c flow/synth.tcl,$(ECO_OUT))
@@ -135,7 +136,7 @@ eco-base: eco
 	@sha256sum -c eco/base_def.sha256 || { echo "eco: the rebuilt 15_eco.def differs from release 1.1.1's"; exit 1; }
 
 # Cones, edit and placement, routing of the changed nets alone, then fill and the final database
-eco-clip: eco-base eco-synth
+eco-release: eco-base eco-synth
 	$(call stage,16_cones,$(FLOW_OUT)/01_synth.v $(ECO_OUT)/01_synth.v eco/cones.py,$(ECO_OUT)/edits.tcl,python3 eco/cones.py $(FLOW_OUT)/01_synth.v $(ECO_OUT)/01_synth.v $(ECO_OUT)/edits.tcl --liberty $(SLOW_LIB),$(ECO_OUT))
 	$(call stage,16_edit,$(FLOW_OUT)/15_eco.def $(ECO_OUT)/edits.tcl eco/edit.tcl eco/legalize.tcl,$(ECO_OUT)/edit.def,env $(ECO_ENV) $(OPENROAD) eco/edit.tcl,$(ECO_OUT))
 	$(call stage,16_route,$(ECO_OUT)/edit.def $(ECO_OUT)/eco_nets.txt eco/route.sh eco/route.tcl eco/diodes.tcl eco/legalize.tcl flow/settings.tcl,$(ECO_OUT)/routed.def,env $(ECO_ENV) sh eco/route.sh,$(ECO_OUT))
@@ -149,7 +150,7 @@ ECO_VIEWS := $(ECO_OUT)/views
 ECO_VIEW_ENV := FLOW_OUT=$(ECO_OUT) FLOW_VIEW_STAGE=$(ECO_STAGE) FLOW_VIEWS=$(ECO_VIEWS)
 ECO_VIEW_FILES := $(ECO_VIEWS)/drfm.lef $(ECO_VIEWS)/drfm.v $(ECO_VIEWS)/drfm_slow.lib $(ECO_VIEWS)/drfm_typical.lib \
 	$(ECO_VIEWS)/drfm_fast.lib $(ECO_VIEWS)/drfm_slow.spef $(ECO_VIEWS)/drfm_typical.spef $(ECO_VIEWS)/drfm_fast.spef
-eco-views: eco-clip
+eco-views: eco-release
 	@mkdir -p $(ECO_VIEWS)
 	$(call stage,views_layout,$(ECO_OUT)/$(ECO_STAGE).odb $(ECO_OUT)/$(ECO_STAGE).gds $(COMMON) flow/views.tcl,$(ECO_VIEWS)/drfm.lef,env $(ECO_VIEW_ENV) $(OPENROAD) flow/views.tcl,$(ECO_OUT))
 	$(call stage,views_slow,$(ECO_OUT)/$(ECO_STAGE).odb $(COMMON) flow/timing_view.tcl,$(ECO_VIEWS)/drfm_slow.lib,env $(ECO_VIEW_ENV) FLOW_CORNER=slow $(OPENROAD) flow/timing_view.tcl,$(ECO_OUT))
@@ -243,5 +244,6 @@ eco-own-checks:
 	python3 scripts/bist_fault.py $(ECO_DB) || status=1; \
 	python3 scripts/power_compare.py $(ECO_DB) && python3 scripts/ir_report.py $(ECO_DB) || status=1; \
 	OUTPUT_TIMING_DATABASE=$(ECO_DB) OUTPUT_TIMING_VIEWS=$(ECO_VIEWS) openroad -exit -no_init scripts/output_timing.tcl || status=1; \
+	RESET_READY_DATABASE=$(ECO_DB) RESET_READY_VIEWS=$(ECO_VIEWS) openroad -exit -no_init scripts/reset_ready.tcl || status=1; \
 	sh scripts/antenna_strict.sh $(ECO_OUT)/$(ECO_STAGE).gds build/own/antenna_strict_eco || status=1; \
 	exit $$status

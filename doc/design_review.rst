@@ -33,8 +33,8 @@ First review
    * - R4
      - ``cfg_in_ready`` fell two ``cfg_clk`` cycles after a core reset had taken hold, so words were accepted and then flushed.
      - medium
-     - The ``cfg_clk`` copies of both resets hold ``cfg_in_ready`` and ``cfg_out_valid`` low, at the latest from the third ``cfg_clk`` edge after either reset port falls, and every word accepted before then is counted by the framing.
-     - ``test=core_reset``, ``test=cfg_reset``: handshakes counted after the reset takes hold must be zero
+     - The ``cfg_clk`` copies of both resets hold ``cfg_in_ready`` and ``cfg_out_valid`` low until both domains are out of reset. After a core reset they fall at the latest at the third ``cfg_clk`` edge after ``rst_n`` falls, and every word accepted before then is counted by the framing, which keeps running. A configuration reset clears the framing, so there ``cfg_in_ready`` falls with ``cfg_rst_n`` itself: the second flip-flop of its ``cfg_clk`` synchronizer clears the ready register asynchronously.
+     - ``test=core_reset``, ``test=cfg_reset``: handshakes counted after the reset takes hold must be zero. ``test=cfg_reset`` also pulses ``cfg_rst_n`` for 5 ns between two ``cfg_clk`` edges with the host's next packet presented at the first edge after it and before it, and checks that no word is taken until the block is out of reset and that the packet is carried out
    * - R5
      - A core reset after word 2 of a table load made the parser take word 3 as a header, and the stream stayed misframed.
      - medium

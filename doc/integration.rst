@@ -209,7 +209,7 @@ At power-up the chip should:
      - the framing, both FIFOs, the parser, any partly assembled table entry and any read-back in progress
      - registers, tables, channels, BIST and the sample path, which runs on undisturbed
 
-While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. They fall at the latest at the third ``cfg_clk`` edge after either reset port falls. A read-back in flight at a reset is lost, so the host should time out and repeat it.
+While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. ``cfg_in_ready`` falls with ``cfg_rst_n`` itself, so a host that the configuration reset restarts can present its first header as soon as the pulse ends, and the header is taken once the block is out of reset. After ``rst_n`` falls, both fall at the latest at the third ``cfg_clk`` edge, and words taken before then are counted by the framing. A read-back in flight at a reset is lost, so the host should time out and repeat it.
 
 Configuration stream
 --------------------

@@ -130,7 +130,7 @@ Ports
      - ``shift``, 40% of 40 ns
      - chain outputs
 
-Both streams follow the usual valid/ready rule: a word moves at a rising edge of ``cfg_clk`` at which valid and ready are both high. The sender must hold a word and its valid until it moves. ``cfg_in_ready`` may depend on nothing but internal state.
+Both streams follow the usual valid/ready rule: a word moves at a rising edge of ``cfg_clk`` at which valid and ready are both high. The sender must hold a word and its valid until it moves. ``cfg_in_ready`` depends on internal state and, through its asynchronous clear, on ``cfg_rst_n``, never on ``cfg_in_valid``.
 
 Packets
 -------
@@ -319,15 +319,15 @@ Only the parser writes registers and requests table accesses, one packet at a ti
    * - requests
      - outcome
    * - table write (from a table load) and the entry read for a chirp start, on one single-port table in one cycle
-     - the entry read goes first, and the write is granted in the next cycle without an entry read. A chirp start that stood at the ADC port in cycle t reads its entry in cycle t + 3, so it gets the new entry if the write was granted before that cycle and the old one otherwise. The commit follows at the end of cycle t + 5, and reads taken from cycle t + 6 show it in ``CHANNEL_STATE``. With nothing waiting ahead of it, the last word of a load passes the input register, the request FIFO with its pointer synchronizer, the parser and the grant, and is written into the table 6 to 7 ``clk`` cycles after the ``cfg_clk`` edge that takes it at the port, depending on the phase of the two clocks. Seen from the host the order is therefore free near a chirp start. Every channel named in the packet sees the same, because the packet writes all of them in one cycle
+     - the entry read goes first, and the write is granted in the next cycle without an entry read. A chirp start that stood at the ADC port in cycle t reads its entry in cycle t + 3, so it gets the new entry if the write was granted before that cycle and the old one otherwise. The commit follows at the end of cycle t + 5, and reads taken from cycle t + 6 show it in ``CHANNEL_STATE``. With nothing waiting ahead of it, the last word of a load passes the input register, the request FIFO with its pointer synchronizer, the parser and the grant, and is written into the table 6 to 7 ``clk`` cycles after the ``cfg_clk`` edge that takes it at the port, depending on the phase of the two clocks, and one cycle later when the pointer synchronizer resolves late. Seen from the host the order is therefore free near a chirp start. Every channel named in the packet sees the same, because the packet writes all of them in one cycle
    * - table loads for one chirp's entries sent as several packets
      - each packet is atomic, but a chirp may fall between two packets and see some channels new and others old. Send all channels of a scene in one packet
    * - table read and the entry read
      - as for the write: the entry read goes first and the host read waits one cycle. A host read and an entry read in consecutive cycles do not disturb each other, because each has its own cycle in the read-capture register
    * - table read during a table load
      - packets are carried out in order, so a read sent after a load returns the loaded entry, and one sent before returns the old entry
-   * - register write to ``CTRL`` (``RUN``, ``FRAME_RESTART``) in the cycle of a commit
-     - every lane keeps a copy of ``RUN`` one cycle behind the register, so a commit uses the value from before a write that lands in its own cycle or the cycle before, and the write counts from the next commit. A ``FRAME_RESTART`` that meets an entry read lets that read use the old index and makes the next commit use entry 0. Seen from the host the order is free, and the effect is never partial
+   * - register write to ``CTRL`` (``RUN``, ``FRAME_RESTART``) near a commit
+     - a chirp start that stands at the ADC port in cycle t takes ``CTRL`` as the parser leaves it at the end of cycle t + 1. A write carried out in cycle t + 1 or earlier acts wholly at that chirp's commit, with its ``RUN``, its ``FRAME_RESTART`` and the ``RUN`` that a BIST start clears, and one carried out in cycle t + 2 or later acts wholly at the next commit. The entry read in cycle t + 3 takes the index with any restart, and the lanes' copy of ``RUN``, three cycles behind the register, gives the commit at the end of cycle t + 5 the ``RUN`` of cycle t + 2. Seen from the host the order is free, and the effect is never partial
    * - write of a staging coefficient or ``CORR_APPLY`` close to a chirp start
      - the set applied is the whole staged set as it stood when the chirp start was seen, never a part of one write's effect on a sample. An apply that arrives in the cycle of the chirp start or later waits for the next one
    * - write 1 to a ``STATUS`` bit in the cycle in which its error is raised again
@@ -345,11 +345,11 @@ Only the parser writes registers and requests table accesses, one packet at a ti
    * - register read or write while BIST runs
      - carried out at once, unless a table access waits ahead of it. ``RUN`` can be set, but no commit takes place before BIST ends, and the first commits after it read zeros (channel off) until the tables are reloaded. ``CORR_APPLY`` still takes effect at the next chirp start, because the input stage keeps running
    * - packets during a reset of either domain
-     - ``cfg_in_ready`` is low, and no word is taken after the reset takes hold
+     - ``cfg_in_ready`` is low until both domains are out of reset. It falls with ``cfg_rst_n`` itself, so no word is taken at any edge after that port falls. After ``rst_n`` falls it falls at a ``cfg_clk`` edge, at the latest the third, and every word taken before that edge is counted by the framing
    * - packet in progress at a core reset alone
      - aborted. The framing drops its remaining words at the port, and the first word after them is taken as a header. Earlier packets still queued are lost whole, and a read-back response not yet fully sent is lost
    * - packet in progress at a configuration reset alone
-     - aborted on both sides, and a partly assembled table entry is discarded. The next word accepted is a header. Registers, tables and channels are unchanged
+     - aborted on both sides, and a partly assembled table entry is discarded. The next word accepted is a header, even when the host presents it while the block is still in reset, because no word is taken from the fall of ``cfg_rst_n`` until the block is out of reset. Registers, tables and channels are unchanged
    * - first word after a reset ends
      - taken as a header, or as the next word of an interrupted packet that the framing is dropping
    * - ``cfg_out_ready`` low (response back-pressure)

@@ -21,9 +21,9 @@ Clocks, resets and modes
      - 16.667 ns (60 MHz), asynchronous to ``clk``
      - configuration stream ports, packet framing, the ``cfg_clk`` side of both crossing FIFOs
 
-Each domain has its own active-low reset port (``rst_n`` for the core, ``cfg_rst_n`` for configuration). Each reset port has a synchronizer in both domains: two flip-flops that assert asynchronously and release synchronously, followed by two ordinary flip-flops. Only the output of the last flip-flop is used, so a reset asserts and releases synchronously in every domain and all logic of a domain sees it at the same edge. A reset takes hold at the second rising edge of a domain's clock after the port falls, and is released at the fourth rising edge after the port rises (the synchronized reset changes at that edge, and registers act on it from the next one). A pulse of any width that reaches the synchronizer is stretched to at least two cycles. In scan test (``scan_mode`` high) the synchronizer outputs are replaced by the reset ports themselves, so that the tester controls reset.
+Each domain has its own active-low reset port (``rst_n`` for the core, ``cfg_rst_n`` for configuration). Each reset port has a synchronizer in both domains: two flip-flops that assert asynchronously and release synchronously, followed by two ordinary flip-flops. The output of the last flip-flop is the domain's reset, so a reset asserts and releases synchronously in every domain and all logic of a domain sees it at the same edge. A reset takes hold at the second rising edge of a domain's clock after the port falls, and is released at the fourth rising edge after the port rises (the synchronized reset changes at that edge, and registers act on it from the next one). A pulse of any width that reaches the synchronizer is stretched to at least two cycles. In scan test (``scan_mode`` high) the synchronizer outputs are replaced by the reset ports themselves, so that the tester controls reset.
 
-Every other flip-flop has a synchronous reset, or none where it is pure datapath whose value is masked by control that does reset.
+Every other flip-flop has a synchronous reset, or none where it is pure datapath whose value is masked by control that does reset. The one exception is the ready register of the configuration port. The second flip-flop of the ``cfg_clk`` copy of ``cfg_rst_n`` clears it asynchronously, so that ``cfg_in_ready`` falls with the port (see resets of one domain alone), and that flip-flop's synchronous release keeps the register's own release at a clock edge.
 
 Two timing modes are signed off. ``func`` is normal operation, and memory BIST runs at speed in it. ``shift`` is scan shift, with both clocks at 40 ns (25 MHz), ``scan_en`` and ``scan_mode`` high.
 
@@ -175,7 +175,7 @@ Slots and commits
 
 Each channel's output is described per slot ``t``: the slot's result stands at ``dac_*`` in cycle ``t + 16``, and it echoes sample ``t - d``. At every chirp start ``t_c`` each channel commits the scenario entry for that chirp, and the entry governs slots ``t_c`` onwards, until the next commit. So with delay ``d`` the echo of the chirp-start sample itself appears in slot ``t_c + d`` (cycle ``t_c + 16 + d``), and the last ``d`` samples of the previous chirp are echoed with the new entry. Every channel commits in the same cycle.
 
-A commit loads the coarse delay, mode, gain, offset and Doppler increments, and the on bit, and restarts the offset phase. The on bit committed is the entry's on bit and ``CTRL.RUN``: with ``RUN`` clear, every commit turns its channel off and loads zero offset and Doppler increments, so that a table that was never loaded leaves no random phase behind. ``RUN`` is cleared by a core reset and when BIST starts, so channels come back only after the host has reloaded the tables and set ``RUN`` again.
+A commit loads the coarse delay, mode, gain, offset and Doppler increments, and the on bit, and restarts the offset phase. The on bit committed is the entry's on bit and ``CTRL.RUN``: with ``RUN`` clear, every commit turns its channel off and loads zero offset and Doppler increments, so that a table that was never loaded leaves no random phase behind. ``RUN`` is cleared by a core reset and when BIST starts, so channels come back only after the host has reloaded the tables and set ``RUN`` again. A commit takes ``RUN`` from the same cycle as the ``FRAME_RESTART`` that its entry read takes, so both halves of one ``CTRL`` write act at the same commit (interface, where requests meet).
 
 Scenario entry
 ~~~~~~~~~~~~~~
@@ -223,7 +223,7 @@ When a commit turns a channel on, or changes its effective coarse delay or its m
 BIST
 ----
 
-Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the fifth cycle after the start is carried out. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step. A chirp start whose entry read had already begun still steps the index, with its on bit forced off, and its commit loads zero offset and Doppler increments, as a commit with ``RUN`` clear does.
+Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the fifth cycle after the start is carried out. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step. A chirp start whose entry read had already begun still steps the index, with its on bit forced off, and its commit loads the entry's offset and Doppler increments if ``RUN`` was set in the cycle in which the start is carried out, and zero ones otherwise.
 
 The test is March C- with solid backgrounds (all-zero and all-one words): write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. It runs on all five delay lines in parallel first, writing through port A and reading through port B, and then on all five tables. The delay lines are marched first so that BIST draws less power than the power virus (the tables' reads are the larger share). Each SRAM has a collar that compares its read data in its own read-capture register and keeps a sticky fail bit. A run takes 7,700 ``clk`` cycles (64 us). ``BIST_STATUS.DONE`` first reads 1, with a fail bit per memory, in the 7,700th cycle after the cycle in which the start is carried out, and every memory then holds zeros, so every table entry reads as channel off.
 
@@ -252,7 +252,7 @@ Resets of one domain alone
      - the framing, both FIFOs on both sides, the parser on ``clk``, any partly assembled table entry and any read-back in progress
      - registers, tables, channels, BIST and the sample path, which runs on undisturbed
 
-While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. They fall at the latest at the third ``cfg_clk`` rising edge after either reset port falls, and stay low until both domains are out of reset. Every word accepted before then (``cfg_in_valid`` and ``cfg_in_ready`` high at a rising edge) is counted by the framing. After a core reset alone, the framing drops the remaining words of a packet that was interrupted, so the next word taken as a header is a header. Packets accepted before the reset took hold are carried out whole or not at all, and a read-back in flight is lost, so the host times out and repeats it. After a configuration reset the next word accepted is a header. Both clocks must run for a reset to complete, because the ``clk`` side of the FIFOs leaves reset only after it has seen the ``cfg_clk`` side enter and leave it.
+While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low, and they stay low until both domains are out of reset. ``cfg_in_ready`` falls with ``cfg_rst_n`` itself, between clock edges, so no word is taken at any ``cfg_clk`` edge from the fall of ``cfg_rst_n`` on. A configuration reset clears the framing and the request FIFO, and a word taken after its port fell would be lost. A core reset leaves the framing counting, so there ``cfg_in_ready`` falls at a ``cfg_clk`` edge, at the latest the third rising edge after ``rst_n`` falls, and every word accepted before then (``cfg_in_valid`` and ``cfg_in_ready`` high at a rising edge) is counted by the framing. ``cfg_out_valid`` falls at the same edge after either reset port falls. After a core reset alone, the framing drops the remaining words of a packet that was interrupted, so the next word taken as a header is a header. Packets accepted before the reset took hold are carried out whole or not at all, and a read-back in flight is lost, so the host times out and repeats it. After a configuration reset the next word accepted is a header, so a host that the same reset restarts can present its first header at once. Both clocks must run for a reset to complete, because the ``clk`` side of the FIFOs leaves reset only after it has seen the ``cfg_clk`` side enter and leave it.
 
 Scan and clock gates
 --------------------
@@ -452,13 +452,13 @@ The drop is taken from the supply pins, since the chip's TopMetal2 strap covers 
 Release 1.2 by ECO
 ------------------
 
-Release 1.2 adds the clip flag as an ECO on release 1.1.1's routed database, because that database is signed off and a rebuild would reopen closure for two flip-flops. The base's RTL, testbench, constraints and flow stay exactly as in release 1.1.1, so ``make`` rebuilds its ``15_eco`` database, and the ECO stage first compares the rebuilt DEF with the checksum of release 1.1.1's (``eco/base_def.sha256``). The RTL and bench change is one patch, ``eco/clip_flag.patch``, which ``eco/source.sh`` applies to a copy in ``build/eco/source``. Everything the ECO writes lies in ``build/eco``, and its database ``16_clip`` is the released design.
+Release 1.2 is one ECO on release 1.1.1's routed database, because that database is signed off and a rebuild would reopen closure for a few flip-flops and gates. It adds the clip flag, clears the configuration port's ready register with the configuration reset port, and takes the lanes' ``RUN`` two cycles later. The base's RTL, testbench, constraints and flow stay exactly as in release 1.1.1, so ``make`` rebuilds its ``15_eco`` database, and the ECO stage first compares the rebuilt DEF with the checksum of release 1.1.1's (``eco/base_def.sha256``). The RTL and bench changes are two patches, ``eco/clip_flag.patch`` and ``eco/config_path.patch``, which ``eco/source.sh`` applies in that order to a copy in ``build/eco/source``. Everything the ECO writes lies in ``build/eco``, and its database ``16_release`` is the released design.
 
 The steps are:
 
 #. The patched copy is synthesized with the base's own script (``flow/synth.tcl``).
-#. ``eco/cones.py`` finds the registers whose next state changed by simulating both netlists on the same random register, port and SRAM values (65,536 patterns): the two new registers and the parser's read-value bits 8 and 9. It copies their fan-in cones from the new netlist, and a cone stops at any net that the base netlist already drives with the same gate on the same inputs, so that the copy reuses the base's logic wherever synthesis left it unchanged.
-#. ``eco/edit.tcl`` adds the copied gates and the two scan flip-flops to the base database, moves the two read-value registers to their new cones and sweeps the base gates left without a load. New cells go to the free site nearest the weighted median of their neighbours where no Metal2 wire or via of the base covers one of their pins, since the base wiring stays and every new pin must be reachable from above. No base cell moves.
+#. ``eco/cones.py`` finds the registers whose next state changed by simulating both netlists on the same random register, port and SRAM values (65,536 patterns): the four new registers (the clip flag, its sticky bit and the two ``RUN`` delay stages), the parser's read-value bits 8 and 9, the five lanes' copies of ``RUN`` and the port's ready register. It copies their fan-in cones from the new netlist, and a cone stops at any net that the base netlist already drives with the same gate on the same inputs, so that the copy reuses the base's logic wherever synthesis left it unchanged.
+#. ``eco/edit.tcl`` adds the copied gates and the new scan flip-flops to the base database, moves the changed registers' data and reset pins to their new cones and sweeps the base gates left without a load. New cells go to the free site nearest the weighted median of their neighbours where no Metal2 wire or via of the base covers one of their pins, since the base wiring stays and every new pin must be reachable from above. No base cell moves.
 #. Each new flip-flop's clock pin joins the nearest leaf net of the ungated ``clk`` tree that drives at most seven sinks (the walk from the port stops at the channels' clock gates), its scan enable joins the nearest ``scan_en`` net with at most seven loads, and it goes into the nearest ``clk`` chain behind the nearest chained flip-flop. The stage writes its own chain report beside its database.
 #. ``eco/route.tcl`` routes only the nets whose pins changed, in a scratch session from the DEF in which every other net is special wiring, so that the detailed router can't move it, and ``eco/splice.py`` copies their wiring into the edited DEF. A held neighbour that the router can't keep its spacing to is let go and routed with them in a new session (``eco/route.sh``). The session then checks the antenna rule on the routed nets; each pin that breaks it gets an ``sg13g2_antennanp`` diode on its net, placed beside it by the same legalizer as the new gates (``eco/legalize.tcl``, ``eco/diodes.tcl``), and the nets are routed again from that placement. The splice takes the placement with the diodes as its base.
 #. ``eco/finish.tcl`` reads the spliced DEF, fills and connects the supplies, and writes the database, DEF and netlist. The GDS, layout picture and every hand-off view are made from it as for the base.

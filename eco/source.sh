@@ -1,13 +1,15 @@
 #!/bin/sh
-# Patched copy of the design sources: eco/source.sh PATCH FOLDER
+# Patched copy of the design sources: eco/source.sh FOLDER PATCH...
 set -eu
-patch_file=$1
-out=$2
+out=$1
+shift
 
 rm -rf "$out"
 mkdir -p "$out"
 cp -a rtl tb design.json "$out/"
-patch -p1 --no-backup-if-mismatch -d "$out" < "$patch_file"
+for patch_file in "$@"; do
+    patch -p1 --no-backup-if-mismatch -d "$out" < "$patch_file"
+done
 
 # Sign-off reads design.json's paths from the project's root, so the copy's own files get its folder
 python3 - "$out" <<'PYTHON'

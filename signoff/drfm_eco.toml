@@ -1,5 +1,6 @@
-# drfm_eco sign-off configuration: release 1.2, the clip flag, made by ECO on release 1.1.1's
-# routed database. The limits are the specification's, as for the base.
+# drfm_eco sign-off configuration: release 1.2 (the clip flag, the configuration port's ready at a
+# configuration reset, and the lanes' RUN), made by ECO on release 1.1.1's routed database. The
+# limits are the specification's, as for the base.
 include = "signoff/drfm.limits.toml"
 name = "drfm_eco"
 design = "build/eco/source/design.json"
@@ -13,8 +14,8 @@ eco = "build/eco"
 
 [files]
 synth = "$eco/01_synth.v"
-odb = "$eco/16_clip.odb"
-gds = "$eco/16_clip.gds"
+odb = "$eco/16_release.odb"
+gds = "$eco/16_release.gds"
 
 [[mode]]
 name = "func"
