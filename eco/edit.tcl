@@ -268,10 +268,11 @@ foreach net $registers_out {
             set rest [expr {$along - abs($dx)}]
             set point [list [lindex $to 0] [expr {int([lindex $from 1] + ($dy < 0 ? -$rest : $rest))}]]
         }
-        set name [$net getName]_buffer_$index
+        # Numbered names, because a register's net name carries escaped brackets
+        set name eco_buffer_[llength $added]
         set buffer [odb::dbInst_create $block $buffer_master $name]
         [$buffer findITerm A] connect $previous
-        set previous [new_net [$net getName]_$index]
+        set previous [new_net ${name}_net]
         [$buffer findITerm X] connect $previous
         touch $previous
         dict set position $buffer $point

@@ -30,7 +30,7 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack > $eco_out/rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_out/reports/${stage}_electrical.txt
 
 # The paths through the new cells
-set new_pins [get_pins -quiet -of_objects [get_cells -quiet {eco_cell_* *dac_clip* run_delay*}]]
+set new_pins [get_pins -quiet -of_objects [get_cells -quiet {eco_cell_* eco_buffer_* *dac_clip* run_delay*}]]
 report_checks -path_delay max -corner slow -through $new_pins -group_path_count 5 -fields {slew cap fanout} \
     > $eco_out/reports/${stage}_new_paths.txt
 report_checks -path_delay min -corner fast -through $new_pins -group_path_count 5 \
