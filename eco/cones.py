@@ -164,6 +164,66 @@ class Design:
             stack.pop()
         return self.memo[net]
 
+    def support(self, net, limit):
+        """Boundary values that a net depends on, or None for more than limit of them."""
+        sources = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = self.source(current)
+            if source is not None:
+                sources.add(source)
+                if len(sources) > limit:
+                    return None
+                continue
+            instance, _ = self.driver[current]
+            entry = self.instances[instance]
+            stack.extend(entry["pins"][p] for p in self.library[entry["master"]]["inputs"])
+        return sources
+
+    def truth_table(self, net, order):
+        """A net's value over every assignment of the boundary values in order, one bit each."""
+        width = 1 << len(order)
+        mask = (1 << width) - 1
+        values = {}
+        for index, source in enumerate(order):
+            pattern = 0
+            for row in range(width):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            values[source] = pattern
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = self.source(current)
+            if source is not None:
+                memo[current] = values[source]
+                stack.pop()
+                continue
+            instance, pin = self.driver[current]
+            entry = self.instances[instance]
+            cell = self.library[entry["master"]]
+            waiting = [entry["pins"][p] for p in cell["inputs"] if entry["pins"][p] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = cell["outputs"][pin]
+            if function in ("0", "1"):
+                memo[current] = mask if function == "1" else 0
+            else:
+                inputs = {p: memo[entry["pins"][p]] for p in cell["inputs"]}
+                memo[current] = eval(python_function(function), {}, inputs) & mask
+            stack.pop()
+        return memo[net]
+
     def through_buffers(self, net):
         while True:
             driver = self.driver.get(net)
@@ -240,6 +300,36 @@ def main():
             continue
         index.setdefault(key(base, name), name)
 
+    # Base gate outputs by their value on the random patterns, for cones that synthesis mapped
+    # differently: a match stands only where both nets depend on the same few boundary values and
+    # agree on every assignment of them
+    SUPPORT_LIMIT = 12
+    by_signature = {}
+    for name, entry in base.instances.items():
+        cell = library.get(entry["master"])
+        if cell is None or cell["sequential"] or not cell["inputs"] or entry["master"].startswith("sg13g2_buf_"):
+            continue
+        for pin, function in cell["outputs"].items():
+            net = entry["pins"].get(pin)
+            if net is not None and function is not None:
+                by_signature.setdefault(base.signature(net), []).append(net)
+    functional = []
+
+    def equal_function(net):
+        candidates = by_signature.get(new.signature(net), [])
+        if not candidates:
+            return None
+        sources = new.support(net, SUPPORT_LIMIT)
+        if not sources:
+            return None
+        order = sorted(sources)
+        table = new.truth_table(net, order)
+        for candidate in candidates:
+            if base.support(candidate, SUPPORT_LIMIT) == sources and base.truth_table(candidate, order) == table:
+                functional.append((net, candidate, len(order)))
+                return candidate
+        return None
+
     mapped = {}
 
     def base_net(net):
@@ -269,6 +359,8 @@ def main():
                     match = index.get((entry["master"], tuple(zip(cell["inputs"], inputs))))
                     if match is not None:
                         result = base.instances[match]["pins"][pin]
+            if result is None:
+                result = equal_function(net)
         mapped[net] = result
         return result
 
@@ -329,6 +421,9 @@ def main():
             item[2] = ["new", new_nets[item[2][1]]]
 
     print(f"cone cells copied: {len(copied)}; new nets: {len(new_nets)}; registers rewired: {len(rewired)}")
+    print(f"nets matched by function over every assignment of their inputs: {len(functional)}")
+    for net, candidate, count in functional:
+        print(f"  {net} = base {candidate} ({count} inputs)")
     masters = {}
     for instance in copied:
         master = new.instances[instance]["master"]

@@ -39,21 +39,22 @@ diff -ruN a/rtl/drfm.sv b/rtl/drfm.sv
 diff -ruN a/rtl/drfm_config.sv b/rtl/drfm_config.sv
 --- a/rtl/drfm_config.sv
 +++ b/rtl/drfm_config.sv
-@@ -60,6 +60,7 @@
+@@ -60,6 +60,8 @@
    logic config_reset;
    logic core_reset_cfg;
    logic config_reset_cfg;
++  logic config_early_reset_cfg_n;
 +  logic config_early_reset_cfg;
    logic cfg_side_reset;
    logic cfg_side_reset_held;
    logic cfg_side_reset_synced;
-@@ -94,28 +95,32 @@
+@@ -94,30 +96,39 @@
      .clock(clk),
      .reset_n(rst_n),
      .scan_mode(scan_mode),
 -    .reset(core_reset)
 +    .reset(core_reset),
-+    .early_reset()
++    .second_stage()
    );
  
    drfm_reset_sync u_cfg_rst_n_sync_clk (
@@ -62,7 +63,7 @@ diff -ruN a/rtl/drfm_config.sv b/rtl/drfm_config.sv
      .scan_mode(scan_mode),
 -    .reset(config_reset)
 +    .reset(config_reset),
-+    .early_reset()
++    .second_stage()
    );
  
    drfm_reset_sync u_rst_n_sync_cfg_clk (
@@ -71,7 +72,7 @@ diff -ruN a/rtl/drfm_config.sv b/rtl/drfm_config.sv
      .scan_mode(scan_mode),
 -    .reset(core_reset_cfg)
 +    .reset(core_reset_cfg),
-+    .early_reset()
++    .second_stage()
    );
  
    drfm_reset_sync u_cfg_rst_n_sync_cfg_clk (
@@ -80,11 +81,18 @@ diff -ruN a/rtl/drfm_config.sv b/rtl/drfm_config.sv
      .scan_mode(scan_mode),
 -    .reset(config_reset_cfg)
 +    .reset(config_reset_cfg),
-+    .early_reset(config_early_reset_cfg)
++    .second_stage(config_early_reset_cfg_n)
    );
  
++  // Early copy of the configuration reset for the port's ready. The second stage asserts with the
++  // port and releases two edges before the last one, so it covers the whole reset from the port's
++  // fall on, and its release is synchronous. Scan test hands it to the port.
++  assign config_early_reset_cfg = scan_mode ? !cfg_rst_n : !config_early_reset_cfg_n;
++
    // cfg_clk side reset
-@@ -155,6 +160,7 @@
+   assign cfg_side_reset = core_reset_cfg || config_reset_cfg;
+ 
+@@ -155,6 +166,7 @@
    drfm_framing u_framing (
      .cfg_clk(cfg_clk),
      .config_reset(config_reset_cfg),
@@ -134,22 +142,17 @@ diff -ruN a/rtl/drfm_framing.sv b/rtl/drfm_framing.sv
 diff -ruN a/rtl/drfm_reset_sync.sv b/rtl/drfm_reset_sync.sv
 --- a/rtl/drfm_reset_sync.sv
 +++ b/rtl/drfm_reset_sync.sv
-@@ -3,7 +3,8 @@
+@@ -3,11 +3,11 @@
    input  logic clock,
    input  logic reset_n,
    input  logic scan_mode,
 -  output logic reset
 +  output logic reset,
-+  output logic early_reset
++  output logic second_stage
  );
  
    logic first_stage;
-@@ -32,4 +33,8 @@
-   // scan test hands the port to the logic
-   assign reset = scan_mode ? !reset_n : !fourth_stage;
+-  logic second_stage;
+   logic third_stage;
+   logic fourth_stage;
  
-+  // The second stage asserts with the port and releases two edges before the last one, so this
-+  // copy covers the whole reset from the port's fall on, and its release is synchronous.
-+  assign early_reset = scan_mode ? !reset_n : !second_stage;
-+
- endmodule

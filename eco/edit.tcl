@@ -64,16 +64,28 @@ proc reference_net {reference} {
     lassign $reference kind name pin
     switch $kind {
         new { return [new_net $name] }
-        port { return [[$::block findBTerm [db_name $name]] getNet] }
+        port { return [base_pins [[$::block findBTerm [db_name $name]] getNet]] }
         pin {
             set inst [$::block findInst [db_name $name]]
             if {$inst eq "NULL"} { error "base cell $name not found" }
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL"} { error "base pin $name/$pin has no net" }
-            return $net
+            return [base_pins $net]
         }
     }
     error "unknown reference $reference"
+}
+
+# Pins of a base net before the edit, so that a net left as it was needs no routing
+set base_pin_lists [dict create]
+proc pin_list {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    return [lsort $pins]
+}
+proc base_pins {net} {
+    if {![dict exists $::base_pin_lists [$net getName]]} { dict set ::base_pin_lists [$net getName] [pin_list $net] }
+    return $net
 }
 
 set flop_master [$db findMaster sg13g2_sdfrbpq_1]
@@ -294,6 +306,77 @@ foreach inst $added {
     if {$cost > 50 * $dbu} { note "  [$inst getName] placed [format %.1f [expr {double($cost) / $dbu}]] um from its point" }
 }
 check_placement -verbose
+
+# A new input on a base net that repair has buffered takes the nearest net of that buffer tree with
+# room for one more load. Hung on the tree's root, the lanes' RUN and core reset inputs took wires of
+# up to 1.2 mm on one gate and missed setup by 2.7 ns in run 26's first trial.
+proc buffer_tree {net} {
+    set nets {}
+    set front [list $net]
+    while {[llength $front]} {
+        set current [lindex $front 0]
+        set front [lrange $front 1 end]
+        lappend nets $current
+        foreach iterm [loads_of $current] {
+            set inst [$iterm getInst]
+            if {[dict exists $::is_new $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend front [$output getNet] }
+        }
+    }
+    return $nets
+}
+
+proc pin_center {net} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::is_new [$iterm getInst]]} continue
+        lassign [center [$iterm getInst]] x y
+        incr xs $x
+        incr ys $y
+        incr count
+    }
+    if {!$count} { return "" }
+    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+set retapped 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {![dict exists $base_pin_lists [$net getName]]} continue
+        set tree [buffer_tree $net]
+        if {[llength $tree] < 2} continue
+        set best ""
+        foreach candidate $tree {
+            if {$candidate ne $net && [llength [loads_of $candidate]] >= 8} continue
+            set point [pin_center $candidate]
+            if {$point eq ""} continue
+            set d [distance $point [center $inst]]
+            if {$best eq "" || $d < $best_distance} {
+                set best $candidate
+                set best_distance $d
+            }
+        }
+        if {$best eq "" || $best eq $net} continue
+        $iterm disconnect
+        $iterm connect $best
+        touch $best
+        base_pins $best
+        incr retapped
+        note "[$inst getName]/[[$iterm getMTerm] getName]: [$net getName] -> [$best getName], [format %.0f [expr {double($best_distance) / $dbu}]] um"
+    }
+}
+note "inputs moved to a nearer net of their buffer tree: $retapped"
+
+# A base net whose pins are those of the base again keeps its wiring
+foreach name [dict keys $base_pin_lists] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [pin_list $net] eq [dict get $base_pin_lists $name]} { dict unset touched $name }
+}
 
 # Clock: the nearest leaf of the ungated clk tree with room for one more sink. The walk from the
 # port goes through buffers, inverters and delay cells and stops at clock gates.
