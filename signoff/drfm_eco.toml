@@ -79,15 +79,13 @@ extra_rules = false
 start = "$flow/15_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The four new registers join the clock tree, and the base gates that lost every load to the new
-# cones were swept: those of the read-value bits 8 and 9, the five lanes' RUN inputs, and the tie cell
+# cones were swept: those of the read-value bits 8 and 9, four lanes' RUN inputs, and the tie cell
 # on the ready register's reset pin (eco/edit.tcl lists them in build/eco/reports/edit.txt)
 except = ["u_config.u_registers.dac_clip_sticky$_SDFF_PP0_", "u_output_sum.dac_clip$_SDFF_PP0_",
-          "run_delay*$_SDFF_PP0_", "_064382_", "_064383_", "_075012_", "_075013_", "_085640_",
-          "_085641_", "_096374_", "_096375_", "_107095_", "_107096_", "_119259_", "_119260_",
-          "_119261_", "_119263_", "_119264_", "_119265_", "_119755_", "_119756_", "_119757_",
-          "_119758_", "_119759_", "_119760_", "_119761_", "_119762_", "_119763_", "_119769_",
-          "_119770_", "_119771_", "_119772_", "_119774_", "_119775_", "_119776_", "_119777_",
-          "_119778_", "_119779_", "_119780_", "_119781_",
+          "run_delay*$_SDFF_PP0_", "_075012_", "_075013_", "_085640_", "_085641_", "_096374_",
+          "_096375_", "_107095_", "_107096_", "_119259_", "_119261_", "_119263_", "_119265_",
+          "_119756_", "_119757_", "_119759_", "_119760_", "_119761_", "_119762_", "_119763_",
+          "_119772_", "_119774_", "_119775_", "_119776_", "_119779_", "_119780_", "_119781_",
           "u_config.u_framing.ready_held$_SDFF_PP0__5282"]
 reason = "release 1.2 adds the clip register, the sticky DAC_CLIP register and the two RUN delay registers, and sweeps the base gates of the cones that it replaced"
 
