@@ -362,10 +362,10 @@ foreach inst $added {
             }
         }
         if {$best eq "" || $best eq $net} continue
+        base_pins $best
         $iterm disconnect
         $iterm connect $best
         touch $best
-        base_pins $best
         incr retapped
         note "[$inst getName]/[[$iterm getMTerm] getName]: [$net getName] -> [$best getName], [format %.0f [expr {double($best_distance) / $dbu}]] um"
     }
