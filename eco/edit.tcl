@@ -229,12 +229,42 @@ foreach inst $flops {
     dict set position $inst [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
 }
 
+# A gate that drives base registers alone sits beside them, so that the long wires are on its
+# inputs, where the buffer trees of base nets reach. In run 26's third trial the lanes' RUN gates
+# stayed near the RUN delay registers, and the gate of lane 4 drove 620 um of wire to its register.
+set anchored [dict create]
+foreach inst $added {
+    if {[lsearch -exact $flops $inst] >= 0} continue
+    set points {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [loads_of [$iterm getNet]] {
+            set other [$load getInst]
+            if {[dict exists $is_new $other] || ![[$other getMaster] isSequential]} {
+                set points {}
+                break
+            }
+            lappend points [center $other]
+        }
+    }
+    if {![llength $points]} continue
+    set xs 0
+    set ys 0
+    foreach point $points {
+        incr xs [lindex $point 0]
+        incr ys [lindex $point 1]
+    }
+    dict set position $inst [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
+    dict set anchored $inst 1
+}
+note "gates beside the base registers that they alone drive: [dict size $anchored]"
+
 # Weighted medians, new neighbours counted twice: a gate with one far base input then stays with
 # its own cone, and the far input takes one long wire. With plain means, run 24's first trial
 # strung the read-value cone 1.2 mm to the west and back and missed setup by 0.38 ns.
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $added {
-        if {[lsearch -exact $flops $inst] >= 0} continue
+        if {[lsearch -exact $flops $inst] >= 0 || [dict exists $anchored $inst]} continue
         set xs {}
         set ys {}
         foreach other [neighbours $inst $registers_out] {
