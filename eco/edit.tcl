@@ -296,7 +296,22 @@ foreach net $registers_out {
     set to [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
     set length [distance $from $to]
     set count [expr {int(ceil(double($length) / $spacing)) - 1}]
-    note "[$net getName]: [llength $loads] loads, [format %.0f [expr {double($length) / $dbu}]] um away, $count buffers"
+    # Loads spread over more than the spacing get one buffer beside the register, because a
+    # register output can't drive such a net: in run 26's last trial the second RUN delay register
+    # drove the five lanes' gates over 1.3 mm, 363 fF against the flip-flop's limit of 300 fF.
+    set xs {}
+    set ys {}
+    foreach point [concat [list $from] [lmap iterm $loads {dict get $position [$iterm getInst]}]] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set away [expr {double($length) / $dbu}]
+    if {$count < 1 && $spread > $spacing} {
+        set count 1
+        set length 0
+    }
+    note "[$net getName]: [llength $loads] loads, [format %.0f $away] um away, spread over [format %.0f [expr {double($spread) / $dbu}]] um, $count buffers"
     if {$count < 1} continue
     foreach iterm $loads { $iterm disconnect }
     set previous $net
