@@ -19,15 +19,22 @@ set ::clock_tree_built 1
 set ::flow_test_free 0
 read_sdc constraints/drfm_func.sdc
 set_propagated_clock [all_clocks]
-set sta_preset_clr_arcs_enabled 1
+sta::set_preset_clr_arcs_enabled 1
 
-# Latest fall at the pin, from an ideal fall at the reset pin
-set path [find_timing_paths -path_delay max -fall_from [get_ports cfg_rst_n] -fall_to [get_ports cfg_in_ready] -unconstrained]
+# Latest change at the pin, from an ideal edge at the reset pin
+set path [find_timing_paths -path_delay max -from [get_ports cfg_rst_n] -to [get_ports cfg_in_ready] -unconstrained]
 if {$path eq ""} {
     puts "FAIL reset ready: no path from cfg_rst_n to cfg_in_ready"
     exit 1
 }
-report_checks -path_delay max -fall_from [get_ports cfg_rst_n] -fall_to [get_ports cfg_in_ready] -unconstrained -format full
-set arrival [get_property [lindex [get_property $path points] end] arrival]
-puts [format "FIGURE reset ready: cfg_rst_n falling to cfg_in_ready falling %.3f ns at slow" $arrival]
+# The path's own properties crash the timer with these arcs enabled, so the report is read instead
+sta::redirect_string_begin
+report_checks -path_delay max -from [get_ports cfg_rst_n] -to [get_ports cfg_in_ready] -unconstrained -format full
+set report [sta::redirect_string_end]
+puts $report
+if {![regexp {([-0-9.]+)\s+data arrival time} $report -> arrival]} {
+    puts "FAIL reset ready: no data arrival time in the report"
+    exit 1
+}
+puts [format "FIGURE reset ready: cfg_rst_n to cfg_in_ready %.3f ns at slow" $arrival]
 exit 0
