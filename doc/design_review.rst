@@ -167,7 +167,7 @@ The plan for release 1.1's clock tree was reviewed against release 1.0's build. 
 Release 1.2 review
 ------------------
 
-The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed database, was reviewed against that database. Each case names the run that shows it handled.
+The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed database, was reviewed against that database, and the ECO's later rows (R25, R26) come from the mends of the configuration path that joined it. Each case names the run that shows it handled.
 
 .. list-table::
    :header-rows: 1
@@ -182,25 +182,35 @@ The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed
      - The new ``ID`` and ``STATUS`` bits change the next state of the parser's read-value bits 8 and 9. Their cones are copied from the new synthesis, so the base gates that drove them lose every load and are swept, and the ``frozen`` check's placement item counts each as a removed start cell. Leaf nets named under ``except`` match no instance and fail as unmatched.
      - medium
      - ``except`` names the added flip-flops and the swept cells, as the check prints them, with a reason, and no nets.
-     - Run 24 (trial): ``frozen`` passes 7 of 7 items with 2 added registers and 25 swept gates under ``except`` and no unmatched name; cells added 92, removed 25, resized 0, moved 0. Run 25 (trial from an empty build): the same, with the three antenna diodes not counted
+     - Run 24 (trial): ``frozen`` passes 7 of 7 items with 2 added registers and 25 swept gates under ``except`` and no unmatched name; cells added 92, removed 25, resized 0, moved 0. Run 25 (trial from an empty build): the same, with the three antenna diodes not counted. Run 26: ``frozen`` passes 7 of 7 with 4 added registers and 27 swept gates under ``except``; cells added 52, removed 27, resized 0, moved 0
    * - R21
      - ``runs/signoff.csv`` held rows for ``drfm`` only, so the first ``drfm_eco`` run's ``record`` check could not run. No routed DEF is committed, so a clean clone has no release 1.1.1 DEF to compare the rebuilt base with.
      - medium
      - The ``drfm_eco`` row is recorded on a trial build whose stage inputs equal the release commit's and committed before the release run. The checksum of run 23's ``15_eco.def`` is committed (``eco/base_def.sha256``), and the ECO stage stops when the rebuilt DEF differs.
-     - Run 24 (trial): ``build/flow/15_eco.def: OK`` in the ECO stage's log; its ``--record`` run wrote the 19 ``drfm_eco`` figures to ``runs/signoff.csv``, committed before any release run. Run 25 (trial from an empty build on 97193af, the ECO stages with antenna diodes): ``build/flow/15_eco.def: OK``, and its ``--record`` run renewed the 19 rows. The release run's ``record`` check is still to come
+     - Run 24 (trial): ``build/flow/15_eco.def: OK`` in the ECO stage's log; its ``--record`` run wrote the 19 ``drfm_eco`` figures to ``runs/signoff.csv``, committed before any release run. Run 25 (trial from an empty build on 97193af, the ECO stages with antenna diodes): ``build/flow/15_eco.def: OK``, and its ``--record`` run renewed the 19 rows. Run 26: its second trial's ``--record`` run renewed the rows for the configuration path mends, its last trial's ``--record`` run renewed them again. The fourth trial's ``record`` check failed on ``excepted_endpoints`` (4036 against 4038), a count that the check compares exactly, so no run of release 1.2 has compared its record
    * - R22
      - Leaves hold up to eight registers, the kit's fanout limit, so a new flip-flop on the nearest leaf can give fanout 9, and the same for its ``scan_en`` net. The register file lies near channel 0's gated cluster, so the nearest leaf can be behind a channel's clock gate, and the sticky bit then gets no clock while that channel is off or BIST runs.
      - high
      - The nearest leaf of the ungated tree with at most seven sinks, and a ``scan_en`` net with at most seven loads.
-     - Run 24: the new registers joined leaves of 6 and 1 sinks and scan enable nets of 4 and 6 loads; sign-off's ``electrical`` check passes 19 of 19. ``test=clip`` clips with channels 3 and 4 while channel 0 is off, on the RTL and in gate simulation of the final netlist (``gatesim`` 24 of 24). Run 25: the same leaves and loads, ``electrical`` 19 of 19 and ``gatesim`` 24 of 24
+     - Run 24: the new registers joined leaves of 6 and 1 sinks and scan enable nets of 4 and 6 loads; sign-off's ``electrical`` check passes 19 of 19. ``test=clip`` clips with channels 3 and 4 while channel 0 is off, on the RTL and in gate simulation of the final netlist (``gatesim`` 24 of 24). Run 25: the same leaves and loads, ``electrical`` 19 of 19 and ``gatesim`` 24 of 24. Run 26: the four new registers joined leaves of 2, 6, 4 and 2 sinks and scan enable nets of 4 loads each; ``electrical`` 19 of 19 and ``gatesim`` 24 of 24
    * - R23
      - The detailed router moves neighbours and clock trunks of the nets it routes (release 1.1.1's last ECO round lost 84 ps of setup on one rerouted neighbour), and the SRAM clocks stand 36 ps (slow) and 11 ps (fast) inside their windows. A fixed placement holds none of that against a 20 ps floor.
      - high
      - The base wiring is held as special wiring in a scratch session from the DEF, only the changed nets are routed, and their wiring is spliced back. The aim is that no base net is routed again beyond those the change touches.
-     - Run 24: 84,941 nets held; 85 base nets routed again, all among the 87 that the ECO routed (``eco/rerouted.py``); ``frozen`` counts 202 nets with the 92 new and 25 removed ones. Setup +0.173 and hold +0.100 ns against the floors of +0.146 and +0.081; own clock report 0.580 / 0.259 ns, SRAM edges 36 ps (slow) and 11 ps (fast) as in release 1.1.1. Run 25: the same figures with three antenna diodes on two ECO nets; ``eco/rerouted.py`` passes with 85 base nets
+     - Run 24: 84,941 nets held; 85 base nets routed again, all among the 87 that the ECO routed (``eco/rerouted.py``); ``frozen`` counts 202 nets with the 92 new and 25 removed ones. Setup +0.173 and hold +0.100 ns against the floors of +0.146 and +0.081; own clock report 0.580 / 0.259 ns, SRAM edges 36 ps (slow) and 11 ps (fast) as in release 1.1.1. Run 25: the same figures with three antenna diodes on two ECO nets; ``eco/rerouted.py`` passes with 85 base nets. Run 26: 72 base nets routed again, all among those that the ECO routed (``eco/rerouted.py``); ``frozen`` counts 151 nets. Setup +0.166 and hold +0.101 ns; own clock report 0.575 / 0.257 ns, SRAM edges 36 ps (slow) and 11 ps (fast)
    * - R24
      - Two chains grow by one flip-flop, and the scan script compares the traced lengths with the chain report beside the database, which would still give the old lengths if the ECO database lay in the base's folder. The integration notes' chain table would then be wrong for the tester.
      - medium
      - The ECO writes its own chain report beside its database in ``build/eco``, and the integration notes give the new lengths.
-     - Run 24: ``build/eco/reports/scan_chains.txt`` gives chains 4 and 5 at 658; the scan flush script on ``16_clip`` passes 22 of 22 and compares the lengths with that report. Run 25: the same, 22 of 22
+     - Run 24: ``build/eco/reports/scan_chains.txt`` gives chains 4 and 5 at 658; the scan flush script on ``16_clip`` passes 22 of 22 and compares the lengths with that report. Run 25: the same, 22 of 22. Run 26: chain 3 at 658 and chain 5 at 660, and the scan flush script passes 22 of 22
+   * - R25
+     - A chirp start at the ADC port in cycle t reads its entry, with any ``FRAME_RESTART``, in cycle t + 3 and commits at the end of cycle t + 5, where the lanes' copy of ``RUN`` was one cycle behind the register. A ``CTRL`` write of ``RUN`` with ``FRAME_RESTART`` carried out in cycle t + 2 or t + 3 therefore turned the channels on with the old index at t + 5 and restarted the frame at the next commit, so one chirp played an entry that the host had not asked for.
+     - high
+     - ``RUN`` passes two more registers before the lanes' copies, so a commit takes ``RUN`` from the cycle whose ``FRAME_RESTART`` its entry read takes, and a write carried out in cycle t + 1 or earlier acts wholly at chirp t (interface, where requests meet).
+     - ``test=modes``: ``CTRL`` = 0x3 and 0x2 swept cycle by cycle across a commit, eleven steps each, every DAC word checked against the two whole outcomes and ``ENTRY_INDEX`` read after each step; each direction must see both outcomes. Run 26: 5 steps act at the first commit and 6 at the next in each direction
+   * - R26
+     - The new netlist maps a shared signal, such as the core reset, differently from the base, so a cone copied from it rebuilds that signal with one unbuffered gate, and a new input on a buffered base net hangs its wire on the tree's root. In run 26's first trial the lanes' ``RUN`` inputs took wires of up to 1.2 mm that way and setup missed by 2.7 ns.
+     - high
+     - ``eco/cones.py`` also takes a base net of equal function, where both nets depend on the same boundary values (at most twelve) and agree on every assignment of them. ``eco/edit.tcl`` moves each new input on a buffered base net to the nearest net of its buffer tree with fewer than eight loads.
+     - Run 26: the core reset and 33 other nets are matched by function, 47 gates are copied instead of 114, and 13 inputs move to nearer tree nets. Its last trial's sign-off passes ``slack`` (39 of 39) and ``electrical`` (19 of 19)
 

@@ -3,7 +3,7 @@ Chemnitz-DRFM integration notes
 
 Chemnitz-DRFM is delivered as one hard block, ``drfm``, with its own supply grid and clock trees. The chip places it, feeds its supplies from TopMetal2, connects its signal pins at the block edge and balances its two clock pins against the block's insertion delay. This page says what the chip has to provide and what it gets. The figures are read from the routed database after the third ECO round of run 23 (``15_eco``), the build of release 1.1.1, and from the views written from it.
 
-Release 1.2 changes the block's function in one place: ``STATUS`` bit 9, ``DAC_CLIP``, flags a clipped DAC sample, and ``ID`` bits 15:8, the revision, read 0x02, so ``ID`` reads 0x4452_0205 (0x4452_0105 in releases 1.0 to 1.1.1). The interface description gives the bit's rows. Ports, pins, outline, clocks, constraints and modes are those of release 1.1.1, and the clock tree is release 1.1.1's: in trial runs 24 and 25 the mean ``clk`` arrival with a ``sg13g2_buf_4`` at the pin is 2.487, 1.540 and 1.016 ns at slow, typical and fast, within 1 ps of release 1.1.1's, so the insertion delays below stand. Release 1.2 is not signed off yet, and the figures on this page are release 1.1.1's unless a release 1.2 figure is named.
+Release 1.2 changes the block's function in three places. ``STATUS`` bit 9, ``DAC_CLIP``, flags a clipped DAC sample, and ``ID`` bits 15:8, the revision, read 0x02, so ``ID`` reads 0x4452_0205 (0x4452_0105 in releases 1.0 to 1.1.1). ``cfg_in_ready`` falls with ``cfg_rst_n`` itself, so a host that the configuration reset restarts may present its first header at once (resets, below). A chirp start takes ``CTRL`` as one whole, so a write of ``RUN`` with ``FRAME_RESTART`` acts at one commit (interface, where requests meet). Ports, pins, outline, clocks, constraints and modes are those of release 1.1.1, and the clock tree is release 1.1.1's: in run 26's views the mean ``clk`` register arrival from an ideal edge at the pin is 2.143, 1.365 and 0.926 ns at slow, typical and fast, and that of ``cfg_clk`` 0.986, 0.668 and 0.475 ns, within 1 ps of release 1.1.1's, so the insertion delays below stand. The figures on this page are release 1.1.1's unless a release 1.2 figure is named.
 
 Outline and layers
 ------------------
@@ -209,7 +209,7 @@ At power-up the chip should:
      - the framing, both FIFOs, the parser, any partly assembled table entry and any read-back in progress
      - registers, tables, channels, BIST and the sample path, which runs on undisturbed
 
-While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. ``cfg_in_ready`` falls with ``cfg_rst_n`` itself, so a host that the configuration reset restarts can present its first header as soon as the pulse ends, and the header is taken once the block is out of reset. After ``rst_n`` falls, both fall at the latest at the third ``cfg_clk`` edge, and words taken before then are counted by the framing. A read-back in flight at a reset is lost, so the host should time out and repeat it.
+While either domain is in reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low. ``cfg_in_ready`` falls with ``cfg_rst_n`` itself, at most 3.58 ns after the reset pin at the slow corner (``scripts/reset_ready.tcl`` on run 26's ``16_release``), so a host that the configuration reset restarts can present its first header once the pulse has ended and that time has passed, and the header is taken once the block is out of reset. After ``rst_n`` falls, both fall at the latest at the third ``cfg_clk`` edge, and words taken before then are counted by the framing. A read-back in flight at a reset is lost, so the host should time out and repeat it.
 
 Configuration stream
 --------------------
@@ -219,7 +219,7 @@ Requests and responses are 32-bit words on ``cfg_clk`` with the usual valid/read
 Test
 ----
 
-Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. ``scan_mode`` high also hands the resets from the synchronizers to the reset ports, so the tester controls them. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. The chain lengths are those that the scan flush test traced in release 1.1.1's ``15_eco`` and in release 1.2's ``16_clip`` (trial runs 24 and 25), where the two new registers lengthen chains 4 and 5.
+Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. ``scan_mode`` high also hands the resets from the synchronizers to the reset ports, so the tester controls them. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. The chain lengths are those that the scan flush test traced in release 1.1.1's ``15_eco`` and in release 1.2's ``16_release`` (run 26), where the four new registers lengthen chain 3 by one and chain 5 by three.
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +232,18 @@ Scan uses nine chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock 
      - ``clk``
      - 656
      - 656
-   * - 1 to 3, 6 and 7
+   * - 1, 2, 4, 6 and 7
      - ``clk``
      - 657
      - 657
-   * - 4 and 5
+   * - 3
      - ``clk``
      - 657
      - 658
+   * - 5
+     - ``clk``
+     - 657
+     - 660
    * - 8
      - ``cfg_clk``
      - 361
@@ -250,7 +254,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-The block is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass.
+Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. For release 1.2 the whole ``drfm_eco`` sign-off of ``16_release`` in run 26 ends SIGNOFF PASS, and the project's own checks pass on it. The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
 
 .. list-table::
    :header-rows: 1

@@ -457,13 +457,13 @@ Release 1.2 is one ECO on release 1.1.1's routed database, because that database
 The steps are:
 
 #. The patched copy is synthesized with the base's own script (``flow/synth.tcl``).
-#. ``eco/cones.py`` finds the registers whose next state changed by simulating both netlists on the same random register, port and SRAM values (65,536 patterns): the four new registers (the clip flag, its sticky bit and the two ``RUN`` delay stages), the parser's read-value bits 8 and 9, the five lanes' copies of ``RUN`` and the port's ready register. It copies their fan-in cones from the new netlist, and a cone stops at any net that the base netlist already drives with the same gate on the same inputs, so that the copy reuses the base's logic wherever synthesis left it unchanged.
-#. ``eco/edit.tcl`` adds the copied gates and the new scan flip-flops to the base database, moves the changed registers' data and reset pins to their new cones and sweeps the base gates left without a load. New cells go to the free site nearest the weighted median of their neighbours where no Metal2 wire or via of the base covers one of their pins, since the base wiring stays and every new pin must be reachable from above. No base cell moves.
+#. ``eco/cones.py`` finds the registers whose next state changed by simulating both netlists on the same random register, port and SRAM values (65,536 patterns): the four new registers (the clip flag, its sticky bit and the two ``RUN`` delay stages), the parser's read-value bits 8 and 9, the five lanes' copies of ``RUN`` and the port's ready register. It copies their fan-in cones from the new netlist, and a cone stops at any net that the base netlist already drives with the same gate on the same inputs, or with a gate of the same function, so that the copy reuses the base's logic wherever it exists. A net counts as of the same function only when both depend on the same boundary values, at most twelve, and agree on every assignment of them. This is how the core reset, which synthesis maps differently in the new netlist, stays the base's buffered net.
+#. ``eco/edit.tcl`` adds the copied gates and the new scan flip-flops to the base database, moves the changed registers' data and reset pins to their new cones and sweeps the base gates left without a load. A gate that drives base registers alone is placed beside them, and the other new cells go to the weighted median of their neighbours. Each cell then takes the free site nearest its point where no Metal2 wire or via of the base covers one of its pins, since the base wiring stays and every new pin must be reachable from above. No base cell moves. A new input on a base net that repair has buffered moves to the nearest net of that buffer tree with fewer than eight loads.
 #. Each new flip-flop's clock pin joins the nearest leaf net of the ungated ``clk`` tree that drives at most seven sinks (the walk from the port stops at the channels' clock gates), its scan enable joins the nearest ``scan_en`` net with at most seven loads, and it goes into the nearest ``clk`` chain behind the nearest chained flip-flop. The stage writes its own chain report beside its database.
 #. ``eco/route.tcl`` routes only the nets whose pins changed, in a scratch session from the DEF in which every other net is special wiring, so that the detailed router can't move it, and ``eco/splice.py`` copies their wiring into the edited DEF. A held neighbour that the router can't keep its spacing to is let go and routed with them in a new session (``eco/route.sh``). The session then checks the antenna rule on the routed nets; each pin that breaks it gets an ``sg13g2_antennanp`` diode on its net, placed beside it by the same legalizer as the new gates (``eco/legalize.tcl``, ``eco/diodes.tcl``), and the nets are routed again from that placement. The splice takes the placement with the diodes as its base.
 #. ``eco/finish.tcl`` reads the spliced DEF, fills and connects the supplies, and writes the database, DEF and netlist. The GDS, layout picture and every hand-off view are made from it as for the base.
 
-The clip pulse crosses from the output sum to the register file. The plan allowed for up to about 2.5 mm there, and the stage buffers any new register output that runs further than 600 um. In the base's placement the clip register lands about 500 um from the gate that reads it in the register file's cone, so no buffer is needed.
+The clip pulse crosses from the output sum to the register file. The plan allowed for up to about 2.5 mm there, and the stage buffers any new register output that runs further than 600 um. In the base's placement the clip register lands about 500 um from the gate that reads it in the register file's cone, so no buffer is needed. A new register output whose loads, with the register, span more than 600 um gets one buffer beside the register. The second ``RUN`` delay register is such a case: it sits beside the register file and feeds one gate in each lane, beside that lane's copy of ``RUN``, over the height of the die (1,027 um of span), with a full clock cycle for the net.
 
 Units
 -----

@@ -270,7 +270,19 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0
      - 53.2%
+   * - `26 <26_release_1_2.rst>`_
+     - release 1.2 with the configuration path mends: base from an empty build on 09c8cef
+       (checksum matched, base ``drfm`` sign-off passes), then five ECO trials on it; cones matched
+       by function, new inputs moved onto buffer trees, gates beside the registers that they drive,
+       a buffer beside a register with spread loads; 52 cells in, 27 swept
+     - sign-off (16_release)
+     - +0.166
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 53.2%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Runs 24 and 25 are release 1.2's ECO on run 23's database (rebuilt from empty in run 25), with the patched RTL in its own copy.
+committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Runs 24 to 26 are release 1.2's ECO on run 23's database (rebuilt from empty in runs 25 and 26), with the patched RTL in its own copy.
