@@ -254,7 +254,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. For release 1.2 the whole ``drfm_eco`` sign-off of ``16_release`` in run 26 ends SIGNOFF PASS, and the project's own checks pass on it. The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
+Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. For release 1.2 the whole ``drfm_eco`` sign-off of ``16_release`` in run 26 ends SIGNOFF PASS, and the project's own checks that ran to the end pass on it (the IR script's items at 1.25 times the virus power and the earliest output changes did not finish on that build). The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,11 @@ Own scripts on ``16_release``
   synchronizer's second flip-flop and the ready register; on release 1.1.1's ``15_eco`` it fails, as
   that database has no such path.
 - The floorplan check passed 11 of 11 on the fourth trial's build, whose base is this one.
-- Power of three workloads with IR drop, the earliest output changes and the stricter antenna
-  reading were still running on ``16_release`` when this record was written; the virus and chirp
-  workloads had passed (135.16 and 127.83 mW, clock 21.40 and 20.10 mW), as in run 23.
+- Power of three workloads 11 of 11: virus 135.16, chirp workload 127.83, BIST 59.64 mW (clock
+  21.40, 20.10 and 12.74 mW); the virus draws the most.
+- Stricter antenna reading of ``16_release.gds``: 0 markers over 31 rules.
+- IR drop (``scripts/ir_report.py``): at virus power VDD 1.80 mV and VSS 1.59 mV, as in run 23. Its
+  items at 1.25 times the virus power, at the chirp workload and its maps had not finished when
+  this record was written, and the earliest output changes (``scripts/output_timing.tcl``) had not
+  started; both are unchecked on this build.
 

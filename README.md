@@ -6,12 +6,12 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.2 is **signed off**. It is release 1.1.1's routed database with one functional ECO (specification, release 1.2 by ECO), which makes three changes:
+Release 1.2 **passes sign-off** (SIGNOFF PASS). Two of the project's scripts had not finished on its build (see below). It is release 1.1.1's routed database with one functional ECO (specification, release 1.2 by ECO), which makes three changes:
 - `STATUS.DAC_CLIP`, a sticky bit that flags a clipped DAC sample, with the `ID` revision 0x02 (`ID` reads 0x4452_0205);
 - `cfg_in_ready` falls with `cfg_rst_n` itself, so a configuration reset pulse shorter than two `cfg_clk` cycles no longer loses the words that the port takes after it;
 - the lanes take `RUN` three cycles behind the register, so one `CTRL` write of `RUN` with `FRAME_RESTART` acts whole at one commit.
 
-Release 1.2 is run 26 in `runs/`: a build from an empty `build/`, whose base stages equal release 1.1.1's and whose rebuilt `15_eco.def` matched release 1.1.1's checksum, then the ECO stages, views and sign-off on commit b75b9ac. Its whole `drfm_eco` sign-off on `16_release` ends **SIGNOFF PASS** (30 passed; not applicable: rebuilt, levels, faults, record), the base's whole `drfm` sign-off on the same build ends SIGNOFF PASS (29 passed; the lock was not compared there, because that checkout lay where the lock can't be found), and the project's scripts pass on `16_release` as listed in run 26's record. The figures below are run 26's, from the stage inputs of commit b75b9ac, which later commits keep.
+Release 1.2 is run 26 in `runs/`: a build from an empty `build/`, whose base stages equal release 1.1.1's and whose rebuilt `15_eco.def` matched release 1.1.1's checksum, then the ECO stages, views and sign-off on commit b75b9ac. Its whole `drfm_eco` sign-off on `16_release` ends **SIGNOFF PASS** (30 passed; not applicable: rebuilt, levels, faults, record), the base's whole `drfm` sign-off on the same build ends SIGNOFF PASS (29 passed; the lock was not compared there, because that checkout lay where the lock can't be found), and the project's scripts that ran to the end pass on `16_release` (run 26's record). The figures below are run 26's, from the stage inputs of commit b75b9ac, which later commits keep.
 
 | target | release 1.1.1 (run 23) | release 1.2 (run 26) | source |
 |---|---|---|---|
@@ -81,6 +81,7 @@ The chip balances its tree against the block's mean register arrival, so a chip 
 ### Open, missed or not judged
 
 In release 1.2 (run 26):
+- On the release build, `scripts/ir_report.py` had given the drop at virus power (VDD 1.80 mV, VSS 1.59 mV, as release 1.1.1's) but not yet its items at 1.25 times that power and at the chirp workload, nor its maps, and `scripts/output_timing.tcl` had not run, when the session's time ran out. Both are unchecked on `16_release`.
 - Run 26 is not one uninterrupted `make signoff`. Its base stages, the base's views and the base's whole `drfm` sign-off ran once from an empty `build/`, and the ECO stages then ran five times on that base as their scripts were mended (the run's record lists each trial). Each of the last three trials ran in a new build folder that holds a copy of the base with its stamps, so every base stage was reused. The last trial's whole `drfm_eco` sign-off ran with `--record`, so its record check renewed `runs/signoff.csv` and compared nothing (the fourth trial's record check had failed on a count of endpoints that moved by two). `signoff run --release` was not run on either configuration. The floorplan check and the BIST script on the patched RTL ran on the fourth trial's build, whose base and RTL are the last one's.
 - Sign-off does not time the path from the fall of `cfg_rst_n` to the fall of `cfg_in_ready`, because it runs through the asynchronous clears of two flip-flops, whose arcs the timer leaves out by default and sign-off's timing script does not enable. `scripts/reset_ready.tcl` enables those arcs and measures it on the ECO database: 3.580 ns at slow. Under the functional SDC this path would count against `cfg_in_ready`'s output budget of 9.2 ns within the reset pins' bound of one core period, which no path can meet; it is an asynchronous assertion, and the host needs only the delay itself. The integration notes give the figure, and the specification and interface say only that ready falls with the port.
 - The second `RUN` delay register drives the five lanes' gates over the height of the die through one `sg13g2_buf_4` beside it, a net of about 1.3 mm. Sign-off's slack and electrical checks pass on it; the fourth trial, without the buffer, had the register's output at 363 fF against 300.
