@@ -223,7 +223,7 @@ When a commit turns a channel on, or changes its effective coarse delay or its m
 BIST
 ----
 
-Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the fifth cycle after the start is carried out. While BIST runs, chirp starts are ignored: there is no entry read, no commit and no index step. A chirp start whose entry read had already begun still steps the index, with its on bit forced off, and its commit loads the entry's offset and Doppler increments if ``RUN`` was set in the cycle in which the start is carried out, and zero ones otherwise.
+Writing ``BIST_CTRL.START`` starts the memory BIST, unless it is already running. Below, c is the cycle in which the parser carries out the start (takes its value word). At the start ``CTRL.RUN`` and every channel's on bit are cleared, every channel's clock gate closes, and every channel adds zero to the DAC words from the sixth cycle after the start is carried out. Chirp starts that stand at the ADC port from cycle c - 1 to cycle c + 7,696 are ignored: there is no entry read, no commit and no index step. One in cycle c - 2 or earlier still steps the index, with its on bit forced off, and its commit loads the entry's offset and Doppler increments if ``RUN``, as that commit takes it (interface, where requests meet, ``CTRL`` near a commit), was set, and zero ones otherwise.
 
 The test is March C- with solid backgrounds (all-zero and all-one words): write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. It runs on all five delay lines in parallel first, writing through port A and reading through port B, and then on all five tables. The delay lines are marched first so that BIST draws less power than the power virus (the tables' reads are the larger share). Each SRAM has a collar that compares its read data in its own read-capture register and keeps a sticky fail bit. A run takes 7,700 ``clk`` cycles (64 us). ``BIST_STATUS.DONE`` first reads 1, with a fail bit per memory, in the 7,700th cycle after the cycle in which the start is carried out, and every memory then holds zeros, so every table entry reads as channel off.
 

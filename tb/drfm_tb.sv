@@ -1375,9 +1375,9 @@ module drfm_tb;
     cycles(250);
     next_chirp = -1;
 
-    // BIST started mid-chirp. The DAC must read zero from the fifth cycle after the
+    // BIST started mid-chirp. The DAC must read zero from the sixth cycle after the
     // start is carried out, so at the latest five cycles after the answer to a read
-    // queued behind it.
+    // queued behind it, whose answer leaves the block after the cycle after the start.
     bist_sent = cycle;
     send_bist_start();
     answered = rx_words + 2;
