@@ -46,8 +46,14 @@ foreach iterm [free_tree_outputs [$block findNet clk]] {
     lappend tree_outputs $iterm
 }
 set moved {}
+# In name order: a handle's text gives the object's address, so a list sorted by handles came in
+# an order that changed with the environment's size, and so did the routed result
+set sram_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_* [$inst getName]]} { lappend sram_buffers [list [$inst getName] $inst] }
+}
 global_route -start_incremental
-foreach buffer [lsort [lmap inst [$block getInsts] { expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]} }]] {
+foreach buffer [lmap pair [lsort -dictionary -index 0 $sram_buffers] { lindex $pair 1 }] {
     set margin [sram_margin $buffer]
     set input [sram_branch_input $buffer]
     if {$margin >= $sram_clock_margin} {
