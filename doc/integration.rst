@@ -254,7 +254,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. For release 1.2 the whole ``drfm_eco`` sign-off of ``16_release`` in run 26 ends SIGNOFF PASS, and the project's own checks that ran to the end pass on it (the IR script's items at 1.25 times the virus power and the earliest output changes did not finish on that build). The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
+Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. For release 1.2 the whole ``drfm_eco`` sign-off of ``16_release`` ends SIGNOFF PASS (run 26), its release run ends SIGNOFF PASS with the record compared, and every one of the project's own checks passes on it (run 27); it is not yet called signed off, because no ``make signoff`` from a clean checkout has run to its end on it. The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its 
      - 131.5 mW, of which clock 20.9 mW and SRAMs 49.7 mW, at the typical corner only, from a simulation without cell delays (no glitch power). The SRAMs are timed on the kit's slow, typical and fast views, but their power share rests on the typical view's power tables alone
    * - static drop
      - signed off at typical
-     - 0.149% (1.79 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.80 mV on VDD, 1.59 mV on VSS; run 23's record)
+     - 0.149% (1.79 mV) at virus power from sign-off. The block's own analysis, on the kit's layer resistances, agrees (1.80 mV on VDD, 1.59 mV on VSS; run 23's record), and at 1.25 times the virus power gives 2.25 mV on VDD and 1.99 mV on VSS against 24 mV, for release 1.2 as for release 1.1.1 (run 27's record, with the maps of both workloads)
    * - current density
      - not checked
      -
@@ -313,7 +313,7 @@ Hand-off views
    * - ``drfm_func.sdc``, ``drfm_shift.sdc``
      - constraints of each mode, for the netlist with the kit's Liberty
 
-The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on run 23's ``15_eco`` (``scripts/output_timing.tcl``). For the data outputs the two agree within 50 ps; the two handshake outputs change up to 0.73 ns before the view's arc says.
+The kit's extraction rules hold one process corner, so the slow and fast SPEF are the typical extraction with its capacitance scaled by 1.12 and 0.88, as sign-off does. A clock-to-output arc of a Liberty view need not be the earliest path at its corner, so the chip's hold check at the block's outputs should use the earliest change below rather than the fast view's arc. Both are measured from an ideal edge at the clock pin, at the fast corner and 0.015 pF of load, on release 1.2's ``16_release`` with its views (``scripts/output_timing.tcl``, run 27). For the data outputs the two agree within 50 ps; the two handshake outputs change up to 0.73 ns before the view's arc says. Release 1.1.1's figures (run 23) are the same for the DAC outputs and up to 11 ps earlier for the others.
 
 .. list-table::
    :header-rows: 1
@@ -325,14 +325,14 @@ The kit's extraction rules hold one process corner, so the slow and fast SPEF ar
      - 1.283
      - 1.307
    * - ``cfg_out_data``
-     - 0.977
-     - 1.024
+     - 0.982
+     - 1.030
    * - ``cfg_out_valid``
-     - 1.904
-     - 1.454
+     - 1.912
+     - 1.459
    * - ``cfg_in_ready``
-     - 1.761
-     - 1.033
+     - 1.771
+     - 1.044
 
 The SDC files need nothing outside the views, and they name their units (ns, pF). The port budgets are written against one register clock pin per clock (``-reference_pin``), the one nearest the mean arrival at all three corners at once, while sign-off picks the nearest register at each corner. On the netlist and SPEF of run 23's ``15_eco`` the SDC files gave the slack of the project's constraints read in the same way exactly (the views check). Against sign-off they differ where a port path is the worst:
 

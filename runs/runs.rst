@@ -282,7 +282,18 @@ configuration names the make target and what differed from the row above.
      - 0
      - 0
      - 53.2%
+   * - `27 <27_release_1_2_signoff.rst>`_
+     - ``--release`` runs and own scripts on run 26's databases; ``make signoff`` from an empty
+       build on 6207851 missed the base checksum (SRAM clock buffers taken in handle order), mended
+       in 940ae36, and ``make signoff`` from empty again on 940ae36
+     - release runs (16_release, 15_eco)
+     - +0.166
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 53.2%
 
 Runs 01 to 10 used the netlist and RTL as synthesized at 14:39. The RTL changed
 afterwards, and synthesis now keeps bus ports, so those databases are older than the flow that is
-committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Runs 24 to 26 are release 1.2's ECO on run 23's database (rebuilt from empty in runs 25 and 26), with the patched RTL in its own copy.
+committed with them. Runs 11, 12 and 16 to 23 start from the frozen RTL, and runs 13 to 15 run the own scripts on run 12's database. Runs 24 to 27 are release 1.2's ECO on run 23's database (rebuilt from empty in runs 25 to 27), with the patched RTL in its own copy.

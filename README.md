@@ -6,12 +6,12 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.2 **passes sign-off** (SIGNOFF PASS). Two of the project's scripts had not finished on its build (see below). It is release 1.1.1's routed database with one functional ECO (specification, release 1.2 by ECO), which makes three changes:
+Release 1.2 **passes sign-off** (SIGNOFF PASS) and its release runs, and every one of the project's scripts passes on its database. It is not yet called signed off, because no `make signoff` from a clean checkout has run to its end on it (see below, and `signoff/pending`). It is release 1.1.1's routed database with one functional ECO (specification, release 1.2 by ECO), which makes three changes:
 - `STATUS.DAC_CLIP`, a sticky bit that flags a clipped DAC sample, with the `ID` revision 0x02 (`ID` reads 0x4452_0205);
 - `cfg_in_ready` falls with `cfg_rst_n` itself, so a configuration reset pulse shorter than two `cfg_clk` cycles no longer loses the words that the port takes after it;
 - the lanes take `RUN` three cycles behind the register, so one `CTRL` write of `RUN` with `FRAME_RESTART` acts whole at one commit.
 
-Release 1.2 is run 26 in `runs/`: a build from an empty `build/`, whose base stages equal release 1.1.1's and whose rebuilt `15_eco.def` matched release 1.1.1's checksum, then the ECO stages, views and sign-off on commit b75b9ac. Its whole `drfm_eco` sign-off on `16_release` ends **SIGNOFF PASS** (30 passed; not applicable: rebuilt, levels, faults, record), the base's whole `drfm` sign-off on the same build ends SIGNOFF PASS (29 passed; the lock was not compared there, because that checkout lay where the lock can't be found), and the project's scripts that ran to the end pass on `16_release` (run 26's record). The figures below are run 26's, from the stage inputs of commit b75b9ac, which later commits keep.
+Release 1.2's database is run 26's in `runs/`: a build from an empty `build/`, whose base stages equal release 1.1.1's and whose rebuilt `15_eco.def` matched release 1.1.1's checksum, then the ECO stages, views and sign-off on commit b75b9ac. Its whole `drfm_eco` sign-off on `16_release` ends **SIGNOFF PASS** (run 26). Run 27, on the same databases, gives: `signoff run signoff/drfm_eco.toml --release` **SIGNOFF PASS** (31 passed, the record check comparing; not applicable: rebuilt, levels, faults), `signoff run signoff/drfm.toml --release` on the base **SIGNOFF PASS** (30 passed, the record check comparing; not applicable: frozen, rebuilt, levels, faults), and every project script passes on `16_release`, the drop at 1.25 times the virus power, the chirp workload's drop, the maps and the earliest output changes among them. The figures below are runs 26 and 27's, from the stage inputs of commit b75b9ac. Later commits keep them, except that `flow/clock_balance.tcl` now takes the SRAM clock buffers in name order, with which that stage writes release 1.1.1's database byte for byte (run 27).
 
 | target | release 1.1.1 (run 23) | release 1.2 (run 26) | source |
 |---|---|---|---|
@@ -21,6 +21,9 @@ Release 1.2 is run 26 in `runs/`: a build from an empty `build/`, whose base sta
 | register skew, slow / fast (budgets 0.800 / 0.327 ns) | 0.575 / 0.257 ns | 0.575 / 0.257 ns | `scripts/clock_report.tcl` |
 | SRAM clocks inside their windows | 10 of 10 (36 ps slow, 11 ps fast) | 10 of 10 (36 ps slow, 11 ps fast) | the same |
 | static IR drop | 0.149% | 0.149% (1.79 mV) | sign-off ir |
+| own IR drop at 1.25 times virus power (limit 24 mV) | VDD 2.25 mV, VSS 1.99 mV | VDD 2.25 mV, VSS 1.99 mV (chirp workload 2.21 and 1.95 mV) | `scripts/ir_report.py` (run 27) |
+| earliest output change, fast (DAC, `cfg_out_data`, `cfg_out_valid`, `cfg_in_ready`) | 1.307, 1.024, 1.454, 1.033 ns | 1.307, 1.030, 1.459, 1.044 ns | `scripts/output_timing.tcl` (run 27) |
+| release run (`--release`), record compared | SIGNOFF PASS | SIGNOFF PASS, and the base's again | sign-off (run 27) |
 | antenna | clean | clean, with no diode needed | sign-off antenna |
 | DRC, LVS | clean | clean | sign-off |
 | frozen: cells added, removed, resized, moved | | 52 (4 registers, 47 cone cells and one buffer), 27, 0, 0 | sign-off frozen |
@@ -29,11 +32,11 @@ Release 1.2 is run 26 in `runs/`: a build from an empty `build/`, whose base sta
 | fall of `cfg_rst_n` to fall of `cfg_in_ready` | two or three `cfg_clk` edges | 3.580 ns at slow | `scripts/reset_ready.tcl` |
 | bench runs | 11 of 11 | 12 of 12 (new `test=clip`; new cases in `test=cfg_reset`, `test=modes` and `test=scan_reset`), gate level on the synthesized and final netlists | sign-off bench and gatesim |
 
-The base stays release 1.1.1: `rtl/`, `tb/`, `constraints/`, `flow/` and `design.json` are unchanged, `make` rebuilds its `15_eco` as run 23 built it, and `eco/base_def.sha256` holds run 23's `15_eco.def` checksum, which the ECO stage checks first. The ECO's RTL and bench changes are `eco/clip_flag.patch` and `eco/config_path.patch`; `make eco-release` applies them to a copy and builds `build/eco/16_release`, and `make eco-views` writes its hand-off views.
+The base stays release 1.1.1: `rtl/`, `constraints/` and `design.json` are unchanged, `tb/` differs in one comment, and `flow/` in the order in which the clock balance stage takes the SRAM clock buffers, which gives release 1.1.1's database in any environment (run 27). `make` rebuilds its `15_eco` as run 23 built it, and `eco/base_def.sha256` holds run 23's `15_eco.def` checksum, which the ECO stage checks first. The ECO's RTL and bench changes are `eco/clip_flag.patch` and `eco/config_path.patch`; `make eco-release` applies them to a copy and builds `build/eco/16_release`, and `make eco-views` writes its hand-off views.
 
 Release 1.1.1, the base of release 1.2, is **signed off**. It is release 1.1 with two corrections to the flow, which close release 1.1's one missed target, an SRAM clock outside its lead window. Global route and the placement estimate of clock wires take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of release 1.1's tree showed, where the platform gives 0.086 fF/um and 2 ohm; with the platform's values global route read the tree's spread 0.24 ns short, and the ECO still balanced the tree. The ECO now edits an SRAM clock only if it lies outside a window, and hangs at most one branch on a tap net in a round. The clock tree is planned level by level as in release 1.1 (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
 
-Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit b07292f, without a stop, and `signoff run --release` on the same build once its views were written. The project's own scripts were run on the same databases beside the recipe, and the recipe ran them again after its sign-off run with the same results; `make` ended with status 0. Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes: the floorplan and clock reports, scan flush, the four-state reset check, BIST with a planted fault, power of three workloads, IR drop, the earliest output changes and the stricter antenna reading. Tag v1.1.1 marks the commit that holds run 23's records; its stage inputs are those of b07292f, which equal those of trial run 22. Release 1.1 is run 21, built from commit 332130c (tag v1.1), and release 1.0 is run 19, built from commit 806bc6a (tag v1.0); both stay buildable from there.
+Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit b07292f, without a stop, and `signoff run --release` on the same build once its views were written. The project's own scripts were run on the same databases beside the recipe, and the recipe ran them again after its sign-off run with the same results; `make` ended with status 0. Both sign-off runs on `15_eco` end **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults), and every project script passes: the floorplan and clock reports, scan flush, the four-state reset check, BIST with a planted fault, power of three workloads, IR drop, the earliest output changes and the stricter antenna reading. Run 23's records are in commits ca2c400 and b99c445; its stage inputs are those of b07292f, which equal those of trial run 22. Release 1.1 is run 21, built from commit 332130c, and release 1.0 is run 19, built from commit 806bc6a; both stay buildable from there, release 1.1 with the reservation on the clock balance stage's order below.
 
 | target | specification | release 1.0 (run 19) | release 1.1 (run 21) | release 1.1.1 (run 23) | source |
 |---|---|---|---|---|---|
@@ -63,7 +66,7 @@ Release 1.1.1 is run 23 in `runs/`: `make signoff` from an empty `build/` in a c
 | no unknown output after reset | none | none, on all five control and data output groups | the same | the same | `scripts/reset_x_check.py` on 15_eco |
 | memory BIST | a planted fault flags its memory alone | every SRAM in turn, on the RTL and on 15_eco | the same | the same | `scripts/bist_fault.py` |
 
-Power is sign-off's figure at the typical corner, from a simulation without cell delays (no glitch power). The own power and IR figures of each run are in its record, with the maps of `15_eco` (`runs/ir_virus.png`, `runs/ir_workload.png`).
+Power is sign-off's figure at the typical corner, from a simulation without cell delays (no glitch power). The own power and IR figures of each run are in its record, with the maps of release 1.2's `16_release` (`runs/ir_virus.png`, `runs/ir_workload.png`, run 27); release 1.1.1's are in commit ca2c400.
 
 ### Insertion delay
 
@@ -80,9 +83,8 @@ The chip balances its tree against the block's mean register arrival, so a chip 
 
 ### Open, missed or not judged
 
-In release 1.2 (run 26):
-- On the release build, `scripts/ir_report.py` had given the drop at virus power (VDD 1.80 mV, VSS 1.59 mV, as release 1.1.1's) but not yet its items at 1.25 times that power and at the chirp workload, nor its maps, and `scripts/output_timing.tcl` had not run, when the session's time ran out. Both are unchecked on `16_release`.
-- Run 26 is not one uninterrupted `make signoff`. Its base stages, the base's views and the base's whole `drfm` sign-off ran once from an empty `build/`, and the ECO stages then ran five times on that base as their scripts were mended (the run's record lists each trial). Each of the last three trials ran in a new build folder that holds a copy of the base with its stamps, so every base stage was reused. The last trial's whole `drfm_eco` sign-off ran with `--record`, so its record check renewed `runs/signoff.csv` and compared nothing (the fourth trial's record check had failed on a count of endpoints that moved by two). `signoff run --release` was not run on either configuration. The floorplan check and the BIST script on the patched RTL ran on the fourth trial's build, whose base and RTL are the last one's.
+In release 1.2 (runs 26 and 27):
+- No `make signoff` from a clean checkout has run to its end on release 1.2, so release 1.2 is not called signed off, and `signoff/pending` holds the row. The database that passes is run 26's: its base stages, the base's views and the base's whole `drfm` sign-off ran once from an empty `build/`, and the ECO stages then ran five times on that base as their scripts were mended, the last three trials in new build folders that held a copy of the base with its stamps. Run 27's release runs and own scripts ran on that database. Run 27's first `make signoff` from an empty `build/` (commit 6207851) stopped at the ECO's base checksum, because the clock balance stage took the SRAM clock buffers in an order that followed the size of the environment, and its `15_eco` therefore differed from release 1.1.1's; commit 940ae36 mends the order, and the stage then writes release 1.1.1's database byte for byte. Run 27's second `make signoff` from an empty `build/`, on commit 940ae36, had not ended when this was written.
 - Sign-off does not time the path from the fall of `cfg_rst_n` to the fall of `cfg_in_ready`, because it runs through the asynchronous clears of two flip-flops, whose arcs the timer leaves out by default and sign-off's timing script does not enable. `scripts/reset_ready.tcl` enables those arcs and measures it on the ECO database: 3.580 ns at slow. Under the functional SDC this path would count against `cfg_in_ready`'s output budget of 9.2 ns within the reset pins' bound of one core period, which no path can meet; it is an asynchronous assertion, and the host needs only the delay itself. The integration notes give the figure, and the specification and interface say only that ready falls with the port.
 - The second `RUN` delay register drives the five lanes' gates over the height of the die through one `sg13g2_buf_4` beside it, a net of about 1.3 mm. Sign-off's slack and electrical checks pass on it; the fourth trial, without the buffer, had the register's output at 363 fF against 300.
 - The scan multiplexer of the early reset takes `scan_mode` over 961 um of wire, because no net of `scan_mode`'s buffer tree lies nearer. `scan_mode` is static in both modes.
@@ -93,6 +95,7 @@ In release 1.2 (run 26):
 - Sign-off's mutant check on the patched design leaves the two survivors on the BIST fail bits that the base has, and `scripts/bist_fault.py` kills both. The first draw on the mended RTL left one survivor in the new logic, the early reset's scan multiplexer, which `test=scan_reset` now catches.
 
 In release 1.1.1:
+- The clock balance stage of releases 1.1 and 1.1.1 (commits 332130c and b07292f) takes the SRAM clock buffers in the order of their handles, which follows the size of the environment, so a rebuild from those commits gives their databases only in an environment that gives the order of runs 21 and 23; from commit 940ae36 on the stage takes them by name and writes that database in any environment (run 27).
 - The ECO's one clock edit is a leaf buffer that its first round sized up for its clock slew, an electrical repair; it made no balancing edit and no SRAM clock edit.
 - The last ECO round lowers setup from +0.250 to +0.166 ns, against the aim that no ECO round worsens setup; setup stays met. The loss lies on one net, `_058232_`, which runs 904 um (842 of them on Metal3 along y = 702 um) from an `sg13g2_a21oi_2` at x = 1,064 um to the input register `u_input_stage.sample_word[6]` at x = 224 um without a buffer. The round gives the register beside it, `sample_word[5]`, a driver-side buffer (its edge was 1.27 ns at 0.200 ns of slack), and that register's net, until then on Metal5, is routed again on Metal3 next to `_058232_` for about 560 um. `_058232_` keeps its route but gains 0.053 pF of coupling (0.218 against 0.165 pF), and its transition at the register grows from 1.08 to 1.42 ns at slow (limit 2.5). Buffering nets of this length at placement, or keeping a repaired net off its neighbours' tracks, would close it; neither was tried. The earlier rounds leave +0.250 ns each (13_eco +0.2505, 14_eco +0.2504 ns, each on its own extraction at slow, run 22's databases). Run 22's record gave +0.185 ns after the second round: that is the last round's reading of 14_eco, which takes every capacitance 2% high.
 - The clock group is 3.3 mW above release 1.1's (20.9 against 17.6 mW), within the aim of 25 mW: the balance stage, now shown the spread that the routed tree has, gives early leaf groups 1,602 delay buffers (4.0 mW by `scripts/clock_power.tcl`), where release 1.1's gave none and its ECO 515. Shortening the late branches (under `clknet_2_3_0` to `clknet_6_56_0` and `clknet_2_2_0` to `clknet_6_33_0`) would need fewer; not tried.
