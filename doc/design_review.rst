@@ -167,7 +167,7 @@ The plan for release 1.1's clock tree was reviewed against release 1.0's build. 
 Release 1.2 review
 ------------------
 
-The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed database, was reviewed against that database, and the ECO's later rows (R25, R26) come from the mends of the configuration path that joined it. Each case names the run that shows it handled.
+The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed database, was reviewed against that database, and the ECO's later rows (R25 to R27) come from the mends of the configuration path that joined it and from release 1.2's clean build. Each case names the run that shows it handled.
 
 .. list-table::
    :header-rows: 1
@@ -213,4 +213,9 @@ The plan for release 1.2, the clip flag made as an ECO on release 1.1.1's routed
      - high
      - ``eco/cones.py`` also takes a base net of equal function, where both nets depend on the same boundary values (at most twelve) and agree on every assignment of them. ``eco/edit.tcl`` moves each new input on a buffered base net to the nearest net of its buffer tree with fewer than eight loads.
      - Run 26: the core reset and 33 other nets are matched by function, 47 gates are copied instead of 114, and 13 inputs move to nearer tree nets. Its last trial's sign-off passes ``slack`` (39 of 39) and ``electrical`` (19 of 19)
+   * - R27
+     - The ECO needs the base rebuilt exactly (its stage first checks release 1.1.1's ``15_eco.def`` checksum), but the clock balance stage took the SRAM clock buffers in the order of their Tcl handles, whose text holds each object's address. That order followed the size of the environment, and the reconnection order reached global route, so a clean ``make signoff`` could rebuild another base and stop at the checksum.
+     - high
+     - ``flow/clock_balance.tcl`` takes the buffers in name order. No other loop of the flow or the ECO sorts handles.
+     - Run 27: the first ``make signoff`` from empty stopped at the checksum with the buffers in another order. With the mend the stage writes release 1.1.1's ``10_clock_balance.odb`` byte for byte under two environments that order the handles differently
 
