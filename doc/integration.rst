@@ -254,7 +254,7 @@ The SRAMs are tested by the block's own BIST over the configuration stream: writ
 Sign-off and estimates
 ----------------------
 
-Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. For release 1.2 the whole ``drfm_eco`` sign-off of ``16_release`` ends SIGNOFF PASS (run 26), its release run ends SIGNOFF PASS with the record compared, and every one of the project's own checks passes on it (run 27); it is not yet called signed off, because no ``make signoff`` from a clean checkout has run to its end on it. The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
+Release 1.1.1 is signed off: the whole sign-off of ``15_eco`` in run 23 and its release run end SIGNOFF PASS, and the project's own checks pass. Release 1.2 is signed off: one ``make signoff`` from a clean checkout ran to its end with SIGNOFF PASS at both configurations and every one of the project's own checks passing, and its release run ends SIGNOFF PASS with the record compared (run 27). The table gives release 1.1.1's figures. Release 1.2's are the same to the picosecond for setup, hold and register skew, and its power at the virus workload is 131.5 mW, of which clock 20.9 mW, as for release 1.1.1.
 
 .. list-table::
    :header-rows: 1

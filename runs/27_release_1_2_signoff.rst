@@ -12,7 +12,7 @@ Configuration: three builds on one machine at eight threads a stage, all times U
    inputs of 6207851 are those of b75b9ac, from which run 26 built them; 6207851 changes one
    comment of the bench and the specification.
 #. ``make signoff`` from an empty ``build/`` in a clean clone of commit 940ae36, which holds the
-   mend below, started at 21:26. Its state when this record was written is at the end.
+   mend below (from 21:26 to 00:42), without a stop; ``make`` ended with status 0.
 
 A base that followed the environment
 ------------------------------------
@@ -123,13 +123,37 @@ and 5 ps, ``cfg_in_ready``'s 10 and 11 ps, and the DAC outputs' equal.
 The clean build on 940ae36
 --------------------------
 
-Started at 21:26; it had not ended when this record was written.
+``make signoff`` in a clean clone of 940ae36 from an empty ``build/``, started at 21:26 and not
+stopped; ``make`` ended with status 0 at 00:42. Base stages 01 to 15 ran to 23:14 and wrote run
+26's databases: ``10_clock_balance.odb`` byte for byte (MD5 52526a20), ``12_final.def``, and a
+``15_eco.def`` that matched release 1.1.1's checksum, so the ECO went on. The base views were
+written by 23:22, the ECO stages by 23:33 and its views by 23:40. ``16_release.def`` and
+``16_release.v`` equal run 26's byte for byte, and ``16_release.gds`` equals run 26's under
+``strmcmp``. The recipe's two sign-off runs::
+
+    PASS  slack        36 of 36 items passed, 359 s
+    PASS  lvs          11 of 11 items passed, 983 s
+    PASS  drc          3 of 3 items passed, 1134 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS drfm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  slack        39 of 39 items passed, 288 s
+    PASS  frozen       7 of 7 items passed, 361 s
+    PASS  lvs          11 of 11 items passed, 1033 s
+    PASS  drc          3 of 3 items passed, 1284 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS drfm_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both record checks compared, with the figures of the release runs above (setup +0.16649 and
++0.16623 ns, hold +0.10137 and +0.10058 ns, 131.45 and 131.48 mW). The recipe's own scripts on
+``16_release`` (23:42 to 00:42) gave the results listed above line for line: floorplan 11 of 11,
+clock report passed, rerouted, scan 22 of 22, reset 6 of 6, BIST 4 of 4 and 5 of 5, power 11 of 11,
+IR 10 of 10, the same four output figures, reset ready 3.580 ns and 0 antenna markers.
 
 Not run or not judged
 ---------------------
 
-- No ``make signoff`` from a clean checkout has run to its end on release 1.2: the first stopped at
-  the checksum, and the second had not ended when this record was written. ``signoff/pending``
-  holds the row.
-- The two release runs and the own scripts ran on run 26's databases, not on a build of the
-  recipe that ran to its end.
+- The two release runs ran on run 26's databases, not on the recipe's build, which equals them
+  (above).

@@ -285,8 +285,9 @@ configuration names the make target and what differed from the row above.
    * - `27 <27_release_1_2_signoff.rst>`_
      - ``--release`` runs and own scripts on run 26's databases; ``make signoff`` from an empty
        build on 6207851 missed the base checksum (SRAM clock buffers taken in handle order), mended
-       in 940ae36, and ``make signoff`` from empty again on 940ae36
-     - release runs (16_release, 15_eco)
+       in 940ae36, and ``make signoff`` from empty on 940ae36 ends with status 0, both sign-offs
+       passing, its databases equal to run 26's
+     - sign-off (16_release), release runs
      - +0.166
      - 0
      - +0.101 (fast)

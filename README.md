@@ -6,12 +6,12 @@ Chemnitz-DRFM is the echo generator of a 77 GHz radar target simulator, built in
 
 ## Status
 
-Release 1.2 **passes sign-off** (SIGNOFF PASS) and its release runs, and every one of the project's scripts passes on its database. It is not yet called signed off, because no `make signoff` from a clean checkout has run to its end on it (see below, and `signoff/pending`). It is release 1.1.1's routed database with one functional ECO (specification, release 1.2 by ECO), which makes three changes:
+Release 1.2 is **signed off**: one `make signoff` from an empty `build/` in a clean clone of commit 940ae36 ran without a stop and ended with status 0, its whole sign-off ends SIGNOFF PASS at both configurations with the record compared, and every one of the project's scripts passes (run 27). It is release 1.1.1's routed database with one functional ECO (specification, release 1.2 by ECO), which makes three changes:
 - `STATUS.DAC_CLIP`, a sticky bit that flags a clipped DAC sample, with the `ID` revision 0x02 (`ID` reads 0x4452_0205);
 - `cfg_in_ready` falls with `cfg_rst_n` itself, so a configuration reset pulse shorter than two `cfg_clk` cycles no longer loses the words that the port takes after it;
 - the lanes take `RUN` three cycles behind the register, so one `CTRL` write of `RUN` with `FRAME_RESTART` acts whole at one commit.
 
-Release 1.2's database is run 26's in `runs/`: a build from an empty `build/`, whose base stages equal release 1.1.1's and whose rebuilt `15_eco.def` matched release 1.1.1's checksum, then the ECO stages, views and sign-off on commit b75b9ac. Its whole `drfm_eco` sign-off on `16_release` ends **SIGNOFF PASS** (run 26). Run 27, on the same databases, gives: `signoff run signoff/drfm_eco.toml --release` **SIGNOFF PASS** (31 passed, the record check comparing; not applicable: rebuilt, levels, faults), `signoff run signoff/drfm.toml --release` on the base **SIGNOFF PASS** (30 passed, the record check comparing; not applicable: frozen, rebuilt, levels, faults), and every project script passes on `16_release`, the drop at 1.25 times the virus power, the chirp workload's drop, the maps and the earliest output changes among them. The figures below are runs 26 and 27's, from the stage inputs of commit b75b9ac. Later commits keep them, except that `flow/clock_balance.tcl` now takes the SRAM clock buffers in name order, with which that stage writes release 1.1.1's database byte for byte (run 27).
+Release 1.2 is run 27 in `runs/`: `make signoff` from an empty `build/` in a clean clone of commit 940ae36, from 21:26 to 00:42, without a stop and with status 0. Its rebuilt base matched release 1.1.1's checksum, the base's whole `drfm` sign-off ends **SIGNOFF PASS** (30 passed, the record compared), the whole `drfm_eco` sign-off of `16_release` ends **SIGNOFF PASS** (31 passed, the record compared), and the recipe's own scripts pass on `16_release`. Its `15_eco.def`, `16_release.def` and `16_release.v` equal run 26's byte for byte, and its `16_release.gds` equals run 26's under `strmcmp`. On run 26's databases, run 27 gives: `signoff run signoff/drfm_eco.toml --release` **SIGNOFF PASS** (31 passed, the record check comparing; not applicable: rebuilt, levels, faults), `signoff run signoff/drfm.toml --release` on the base **SIGNOFF PASS** (30 passed, the record check comparing; not applicable: frozen, rebuilt, levels, faults), and every project script passes on `16_release`, the drop at 1.25 times the virus power, the chirp workload's drop, the maps and the earliest output changes among them. The figures below are runs 26 and 27's, from the stage inputs of commit b75b9ac. Later commits keep them, except that `flow/clock_balance.tcl` now takes the SRAM clock buffers in name order, with which that stage writes release 1.1.1's database byte for byte (run 27).
 
 | target | release 1.1.1 (run 23) | release 1.2 (run 26) | source |
 |---|---|---|---|
@@ -84,7 +84,7 @@ The chip balances its tree against the block's mean register arrival, so a chip 
 ### Open, missed or not judged
 
 In release 1.2 (runs 26 and 27):
-- No `make signoff` from a clean checkout has run to its end on release 1.2, so release 1.2 is not called signed off, and `signoff/pending` holds the row. The database that passes is run 26's: its base stages, the base's views and the base's whole `drfm` sign-off ran once from an empty `build/`, and the ECO stages then ran five times on that base as their scripts were mended, the last three trials in new build folders that held a copy of the base with its stamps. Run 27's release runs and own scripts ran on that database. Run 27's first `make signoff` from an empty `build/` (commit 6207851) stopped at the ECO's base checksum, because the clock balance stage took the SRAM clock buffers in an order that followed the size of the environment, and its `15_eco` therefore differed from release 1.1.1's; commit 940ae36 mends the order, and the stage then writes release 1.1.1's database byte for byte. Run 27's second `make signoff` from an empty `build/`, on commit 940ae36, had not ended when this was written.
+- The two `signoff run --release` runs ran on run 26's databases, beside the recipe, not on the recipe's build; the recipe's `15_eco.def`, `16_release.def` and `16_release.v` equal run 26's byte for byte and its GDS equals run 26's under `strmcmp`, so they judged the same layout. Run 27's first `make signoff` from an empty `build/` (commit 6207851) stopped at the ECO's base checksum, because the clock balance stage took the SRAM clock buffers in an order that followed the size of the environment, and its `15_eco` therefore differed from release 1.1.1's; commit 940ae36 mends the order, and the stage then writes release 1.1.1's database byte for byte. Run 27's second `make signoff`, on commit 940ae36, rebuilt release 1.1.1's base and ran to its end.
 - Sign-off does not time the path from the fall of `cfg_rst_n` to the fall of `cfg_in_ready`, because it runs through the asynchronous clears of two flip-flops, whose arcs the timer leaves out by default and sign-off's timing script does not enable. `scripts/reset_ready.tcl` enables those arcs and measures it on the ECO database: 3.580 ns at slow. Under the functional SDC this path would count against `cfg_in_ready`'s output budget of 9.2 ns within the reset pins' bound of one core period, which no path can meet; it is an asynchronous assertion, and the host needs only the delay itself. The integration notes give the figure, and the specification and interface say only that ready falls with the port.
 - The second `RUN` delay register drives the five lanes' gates over the height of the die through one `sg13g2_buf_4` beside it, a net of about 1.3 mm. Sign-off's slack and electrical checks pass on it; the fourth trial, without the buffer, had the register's output at 363 fF against 300.
 - The scan multiplexer of the early reset takes `scan_mode` over 961 um of wire, because no net of `scan_mode`'s buffer tree lies nearer. `scan_mode` is static in both modes.
