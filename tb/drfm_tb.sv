@@ -1985,6 +1985,28 @@ module drfm_tb;
     wait_responses();
     tx_gap_permille = 0;
 
+    // Malformed packets with a body, queued whole behind held responses. The core clock takes
+    // queued words in consecutive cycles, so each body's last word comes right after the one
+    // before it; at the host's pace there is always an idle cycle before it. Each must still
+    // set the packet error.
+    for (int k = 0; k < 2; k++) begin
+      ready_permille = 0;
+      cycles(4);
+      for (int r = 0; r < 6; r++)
+        reg_read(REG_ID);
+      bad = k == 0 ? '{32'h5300_0000, 32'h1100_0003, 32'h0000_00AA, 32'h2000_0003}
+                   : '{32'h3101_0000, 32'h0000_0001};
+      send(bad);
+      cycles(400);
+      if (tx_queue.size() != 0 || tx_presenting)
+        report_error($sformatf("malformed packet %0d: request words still at the port while responses were held", k));
+      ready_permille = 1000;
+      reg_read(REG_STATUS);
+      reg_write(REG_STATUS, 32'h100);
+      reg_read(REG_STATUS);
+      wait_responses();
+    end
+
     next_chirp = cycle + 40;
     wait_chirps(chirp_count + 2);
     cycles(100);

@@ -32,7 +32,7 @@ Release 1.2 is run 27 in `runs/`: `make signoff` from an empty `build/` in a cle
 | fall of `cfg_rst_n` to fall of `cfg_in_ready` | two or three `cfg_clk` edges | 3.580 ns at slow | `scripts/reset_ready.tcl` |
 | bench runs | 11 of 11 | 12 of 12 (new `test=clip`; new cases in `test=cfg_reset`, `test=modes` and `test=scan_reset`), gate level on the synthesized and final netlists | sign-off bench and gatesim |
 
-The base stays release 1.1.1: `rtl/`, `constraints/` and `design.json` are unchanged, `tb/` differs in one comment, and `flow/` in the order in which the clock balance stage takes the SRAM clock buffers, which gives release 1.1.1's database in any environment (run 27). `make` rebuilds its `15_eco` as run 23 built it, and `eco/base_def.sha256` holds run 23's `15_eco.def` checksum, which the ECO stage checks first. The ECO's RTL and bench changes are `eco/clip_flag.patch` and `eco/config_path.patch`; `make eco-release` applies them to a copy and builds `build/eco/16_release`, and `make eco-views` writes its hand-off views.
+The base stays release 1.1.1: `rtl/`, `constraints/` and `design.json` are unchanged, `tb/` differs in one comment and in one more case of `test=backpressure` (below), and `flow/` in the order in which the clock balance stage takes the SRAM clock buffers, which gives release 1.1.1's database in any environment (run 27). `make` rebuilds its `15_eco` as run 23 built it, and `eco/base_def.sha256` holds run 23's `15_eco.def` checksum, which the ECO stage checks first. The ECO's RTL and bench changes are `eco/clip_flag.patch` and `eco/config_path.patch`; `make eco-release` applies them to a copy and builds `build/eco/16_release`, and `make eco-views` writes its hand-off views.
 
 Release 1.1.1, the base of release 1.2, is **signed off**. It is release 1.1 with two corrections to the flow, which close release 1.1's one missed target, an SRAM clock outside its lead window. Global route and the placement estimate of clock wires take Metal5 at 0.155 fF/um and each via at the LEF's 20 ohm, the values that the extraction of release 1.1's tree showed, where the platform gives 0.086 fF/um and 2 ohm; with the platform's values global route read the tree's spread 0.24 ns short, and the ECO still balanced the tree. The ECO now edits an SRAM clock only if it lies outside a window, and hangs at most one branch on a tap net in a round. The clock tree is planned level by level as in release 1.1 (specification, clock tree): an H-tree of `buf_8` with `buf_4` leaves from a `buf_16` root at each clock pin, clock nets on Metal4 and Metal5, each SRAM on a branch of its own with a delay chain for its lead, and every balancing step judged at slow and at fast, each read in a session of its own. The RTL and the testbench are those of release 1.0.
 
@@ -92,6 +92,7 @@ In release 1.2 (runs 26 and 27):
 - The bench does not start BIST next to a chirp start, so the rule that a commit takes the `RUN` that a BIST start clears from the same cycle as the rest of `CTRL` is stated from the RTL and not tested. The commit sweep finds the cut between its two outcomes where the interface puts it (a write carried out in cycle t + 1 acts at chirp t, one in cycle t + 2 at the next), read with a probe during the bench's development and not in the bench, which can't see the parser's cycle from the ports.
 - With `+verilator+rand+reset+2` and seeds of 4 and above, the frame-walk assertion in `rtl/drfm.sv` fires at 4 ns, before the reset has acted, on the base as on the patched design. Sign-off's runs use other starts and pass.
 - The model sets `DAC_CLIP` again only for clips that it puts out itself; a clip between a clearing write's dispatch and its effect, with clipping stopping right after, would read 1 in the model and may read 0 in the block. No run makes that case. The clip-wins check relies on the parser taking a read in the cycle after a write; the interface leaves that order free.
+- `test=backpressure` holds the responses once more and queues a malformed packet with a body behind them, twice (a header with three body words, and a table load whose length doesn't match its mask, with one), then checks that each sets `STATUS.PACKET_ERROR`. Queued words reach the parser in consecutive core cycles, so each body's last word comes with no idle cycle before it; at the host's pace there always is one. With the parser's drop condition inverted (`rtl/drfm_packet_parser.sv`, the `DROP_WORDS` branch of the packet error), the case fails on both packets and every earlier case passes. The case came after run 27: it runs on the RTL in CI, on the base and on the patched copy, but release 1.2's gate-level runs on the synthesized and final netlists did not include it.
 - Sign-off's mutant check on the patched design leaves the two survivors on the BIST fail bits that the base has, and `scripts/bist_fault.py` kills both. The first draw on the mended RTL left one survivor in the new logic, the early reset's scan multiplexer, which `test=scan_reset` now catches.
 
 In release 1.1.1:
